@@ -1,0 +1,347 @@
+Interface of the ranger
+=======================
+
+This note gives what the neighbours see at the ranger's ports and registers. Every rule that a testbench needs is here, once. The arithmetic behind the results is in the specification (section "Processing"), which this note refers to by section name.
+
+Ports
+-----
+
+All ports are synchronous to the clock named in the table. An input is sampled on the rising edge of its clock, and an output changes only after a rising edge of its clock. Every output is driven from a register, so no output depends combinationally on an input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - use
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - west
+     - core clock, 120 MHz (8.333 ns)
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``ev0_valid``, ``ev1_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - event word offered on lane 0 or 1
+   * - ``ev0_data``, ``ev1_data``
+     - in
+     - 16
+     - ``clk_core``
+     - west
+     - event word (format below)
+   * - ``ev0_ready``, ``ev1_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - west
+     - lane accepts a word in this cycle
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - result beat offered
+   * - ``res_data``
+     - out
+     - 128
+     - ``clk_core``
+     - east
+     - result beat (format below)
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - east
+     - neighbour takes the beat
+   * - ``clk_bus``
+     - in
+     - 1
+     - 
+     - south
+     - event bus clock, 160 MHz (6.25 ns)
+   * - ``rst_bus_n``
+     - in
+     - 1
+     - async
+     - south
+     - pass-through reset, active low
+   * - ``pt_in``
+     - in
+     - 72
+     - ``clk_bus``
+     - south
+     - raw event bus from the TDC
+   * - ``pt_out``
+     - out
+     - 72
+     - ``clk_bus``
+     - north
+     - ``pt_in`` two cycles later
+   * - ``clk_reg``
+     - in
+     - 1
+     - 
+     - north
+     - register port clock, 25 MHz (40 ns)
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - north
+     - register port reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``clk_reg``
+     - north
+     - transfer request
+   * - ``reg_write``
+     - in
+     - 1
+     - ``clk_reg``
+     - north
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 13
+     - ``clk_reg``
+     - north
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 16
+     - ``clk_reg``
+     - north
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - north
+     - transfer done
+   * - ``reg_rdata``
+     - out
+     - 16
+     - ``clk_reg``
+     - north
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - 1 in scan test
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk_core``
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk_core``
+     - west
+     - scan chain outputs
+
+The three clocks are asynchronous to each other. ``test_mode`` is 0 in normal operation, and ``scan_en`` and ``scan_in`` are then ignored.
+
+Event lanes
+-----------
+
+A word moves on a lane in each cycle in which ``evN_valid`` and ``evN_ready`` are both high. The sender holds a word and its valid until it is taken. The two lanes are independent, and the block takes two words a cycle when they go to different bands.
+
+.. list-table:: Event word
+   :header-rows: 1
+
+   * - bits
+     - photon (bit 15 = 0)
+     - marker (bit 15 = 1)
+   * - 15
+     - 0
+     - 1
+   * - 14:12
+     - reserved, ignored
+     - marker code; code 0 closes the pixel, codes 1 to 7 are ignored
+   * - 11:9
+     - band, 0 to 7
+     - pixel number [11:0] (close only)
+   * - 8:0
+     - time bin, 0 to 511, in steps of 1.04 ns
+     -
+
+Each lane is an ordered stream of the photons of one pixel followed by that pixel's close. The rules are:
+
+- A lane's ready falls after it has taken a close, and stays low until the block reopens the lanes. Words offered meanwhile wait.
+- The pixel closes when both lanes have delivered their close. Every photon taken on a lane before its close belongs to that pixel, whatever the timing of the other lane.
+- When the two close numbers are equal, the pixel is processed and gives one result beat with that number.
+- When they differ, the pixel is discarded and ``DISCARDS`` counts up. The histograms are cleared. Then the lane whose number is older opens alone and discards its words up to and including its first close whose number ``n`` is not older than the other lane's number ``k``, that is, (``k`` − ``n``) mod 4,096 is 0 or at least 2,048. Lane 0 is the older one when (``n1`` − ``n0``) mod 4,096 lies in 1 to 2,047, and lane 1 otherwise. Both lanes then reopen together. This realigns two streams that a reset or a lost word has put out of step, at the cost of one or two pixels.
+- Two photons with the same band and bin, in one cycle on both lanes or back to back, are each counted once. A count saturates at 65,535.
+- A lane whose queue has room for one word only, while the other lane offers a word of the same band, gets it if it lost the previous such contest at that queue (lane 0 wins the first). A lane's word therefore waits at most one cycle at the crossbar while the block is open.
+- A pixel may have no photons.
+
+Lanes are open only while ``CONTROL.RUN`` is 1 and no pixel is in processing. Clearing ``RUN`` takes effect between pixels: the lanes stay open until both closes of the current pixel have been taken, and the block stops after that pixel's result.
+
+Throughput is two words a cycle when the lanes carry different bands. A same-band burst on both lanes is taken at two words a cycle for three cycles, then one word a cycle in total, the lanes taking turns.
+
+Result port
+-----------
+
+A beat moves when ``res_valid`` and ``res_ready`` are both high. ``res_valid`` and ``res_data`` hold until the beat is taken. The block buffers two results, so two pixels can finish while ``res_ready`` is low before processing stalls. With ``res_ready`` held high, a pixel's result is offered within 5,400 ``clk_core`` cycles after its later close is taken at the lane port.
+
+.. list-table:: Result beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 127
+     - ``LAST``
+     - 1 on the last beat of a pixel; always 1 in this revision
+   * - 126
+     - ``RETURN``
+     - return index; always 0 (first return) in this revision
+   * - 125:114
+     - ``PIXEL``
+     - pixel number from the close
+   * - 113:101
+     - ``DEPTH``
+     - 16 × bin + sub-bin phase, in steps of 65 ps
+   * - 100:96
+     - ``STRENGTH``
+     - bit length of the refined peak correlation, 0 when it is not positive
+   * - 95:0
+     - ``REFLECTANCE``
+     - band ``b`` in bits 12\ ``b`` + 11 to 12\ ``b``, unsigned with 2 fraction bits
+
+Register port
+-------------
+
+A transfer is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all four until it sees ``reg_ack`` high. It then lowers ``reg_req``. The block lowers ``reg_ack`` when it is ready for the next transfer, and the host raises ``reg_req`` again only after it has seen ``reg_ack`` low. After a read, ``reg_rdata`` holds the value while ``reg_ack`` is high. After a write it reads 0. A transfer takes about ten ``clk_reg`` cycles, since the request and the acknowledge each pass a two-flop synchronizer.
+
+Registers are 16 bits wide. Bits that the table does not name read 0, and writes to them are ignored. Addresses that the map does not name read 0 and ignore writes.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x0000
+     - ``INFO``
+     - R
+     - 0x01nn
+     - [4:0] ``TAPS``, the template length; [11:8] revision, 1
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``RUN``: 1 opens the lanes, 0 stops between pixels
+   * - 0x0002
+     - ``STATUS``
+     - R, W1C
+     - 0x0001
+     - [0] ``STOPPED``, [1] ``REFUSED``, [2] ``CLEARING``
+   * - 0x0003
+     - ``SHOTS``
+     - RW, stopped
+     - 0
+     - [15:0] laser shots per pixel, for the pile-up correction
+   * - 0x0004
+     - ``SCALE``
+     - RW, stopped
+     - 0
+     - [3:0] right shift of the weighted band sum
+   * - 0x0005
+     - ``PIXELS``
+     - R
+     - 0
+     - [15:0] results produced, modulo 65,536
+   * - 0x0006
+     - ``DISCARDS``
+     - R
+     - 0
+     - [15:0] pixels discarded for unequal closes, modulo 65,536
+   * - 0x0008 to 0x000F
+     - ``WEIGHT0`` to ``WEIGHT7``
+     - RW, stopped
+     - 0
+     - [7:0] unsigned weight of band 0 to 7
+   * - 0x1000 to 0x11FF
+     - ``RECIPROCAL``
+     - RW, stopped
+     - undefined
+     - reciprocal table, word ``k`` at 0x1000 + ``k``
+   * - 0x1200 to 0x13FF
+     - ``LOG``
+     - RW, stopped
+     - undefined
+     - logarithm table, word ``q`` at 0x1200 + ``q``
+   * - 0x1400 to 0x14FF
+     - ``TEMPLATE``
+     - RW, stopped
+     - undefined
+     - tap ``t`` of phase ``p`` at 0x1400 + 16\ ``p`` + ``t``, two's complement in [7:0]; [15:8] is stored and not used
+
+``STATUS.STOPPED`` is 1 while ``RUN`` is 0 and no pixel is in progress. A pixel is in progress from the moment the lanes open until the clear after its result. ``STATUS.CLEARING`` is 1 while the histograms are being cleared. ``STATUS.REFUSED`` is set by a refused access and cleared by writing 1 to bit 1 of ``STATUS``. Other bits of a ``STATUS`` write are ignored.
+
+Where requests meet
+-------------------
+
+- An access marked "stopped" while ``STOPPED`` is 0 is refused: a write is dropped, a read returns 0, ``REFUSED`` is set, and ``reg_ack`` is given as usual. A table or weight therefore never changes during a pixel, and a pass never meets a table write.
+- ``CONTROL``, ``STATUS``, ``INFO``, ``PIXELS`` and ``DISCARDS`` can be read at any time, also during a pass. ``PIXELS`` counts up when a result enters the output buffer.
+- Writing ``RUN`` = 1 while stopped opens the lanes after any clear in progress. Writing ``RUN`` = 0 during a pixel lets that pixel finish. ``STOPPED`` rises after its clear ends.
+- Two photons on one bin are both counted, in either order. The order of photons within a pixel does not change the result.
+- The two lanes' closes may arrive in either order and any number of cycles apart.
+
+Resets
+------
+
+Each clock domain has its own reset. A reset of one domain alone affects that domain only, as below. A reset may be asserted at any time. Each must be held low for at least its minimum length while its clock runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_core_n``
+     - 400 ns (48 ``clk_core`` cycles)
+     - All core registers take their reset values: ``RUN`` = 0, weights, ``SHOTS`` and ``SCALE`` 0, counters 0. The pixel in progress and any buffered result are lost, and ``res_valid`` and the readies are low. The tables keep their contents. The histograms are cleared after release, which takes 520 cycles; ``CLEARING`` is 1 meanwhile. The lanes open once the clear has ended and ``RUN`` has been written 1.
+   * - ``rst_reg_n``
+     - 240 ns (6 ``clk_reg`` cycles)
+     - The register port front end returns to idle and ``reg_ack`` is 0. A transfer in flight is either performed whole, with the address and data that the host presented, or not at all. Read it back to tell which.
+   * - ``rst_bus_n``
+     - 25 ns (4 ``clk_bus`` cycles)
+     - Both pass-through stages are cleared, so ``pt_out`` is 0 until new words arrive.
+
+The core reset is taken into ``clk_core`` by a synchronizer on both edges, so the core enters reset two cycles after ``rst_core_n`` falls and leaves it two cycles after ``rst_core_n`` rises. No register that drives a memory pin changes between clock edges, so a reset never damages a table word. The other two resets act at once and are released through a synchronizer.
+
+A register transfer in flight when ``rst_core_n`` is asserted is completed after the core leaves reset: the access is then performed on the reset values, and a read returns the value after reset. The host sees exactly one acknowledge. The core's minimum length covers the register port noticing the reset (two ``clk_reg`` cycles of synchronizer) and withdrawing its request before the core restarts.
+
+No port takes a word while the logic behind it is in reset: the readies and ``res_valid`` are 0 from the core's entry into reset, ``reg_ack`` is 0 during a register port reset, and ``pt_out`` is 0 during a pass-through reset.
+
+Test mode
+---------
+
+With ``test_mode`` = 1 the clock gates pass their clock, each reset synchronizer passes its reset port straight through, and the memories are disabled. ``scan_en`` = 1 then shifts the eight scan chains from ``scan_in`` to ``scan_out`` at up to 20 MHz, with all three clocks driven in phase. ``test_mode`` must be 0 in normal operation.

@@ -1,0 +1,319 @@
+Ranger specification
+====================
+
+The ranger turns the photon events of one scanned pixel into a depth and eight band reflectances. Events arrive on two 16-bit lanes, each word carrying a 3-bit wavelength band and a 9-bit time bin of 1.04 ns, one period of the TDC's 960 MHz reference. Eight band banks count the photons into 512-bin histograms held in two-port SRAMs. When the pixel closes, a pile-up unit applies the first-photon (Coates) correction to every bin and writes the corrected counts back. A search unit then weights and sums the bands, correlates the sum with a pulse template, refines the best depth over 16 sub-bin phases and fits each band's reflectance. One 128-bit result beat leaves on the east port.
+
+The block is one flat level, ``ranger``, in IHP SG13G2 at 120 MHz, with 11 SRAM macros and about 32,000 standard cells. The ports, the register map and the rules at the ports are in the interface note. This document gives the structure, the arithmetic and the physical plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - origin
+     - contents
+   * - ``clk_core``
+     - 8.333 ns
+     - TDC reference divided by 8, outside the block
+     - everything but the two rows below
+   * - ``clk_bus``
+     - 6.25 ns
+     - TDC event bus
+     - the two pass-through stages
+   * - ``clk_reg``
+     - 40 ns
+     - host
+     - the register port front end
+
+The clocks are asynchronous to each other. Nothing crosses between ``clk_bus`` and the other two. The register port crosses to ``clk_core`` by a four-phase request and acknowledge, each through a two-flop synchronizer (``sync_2ff``). The address, write flag and write data are held in ``clk_reg`` registers without reset, and the core copies them in the cycle in which it first sees the request, so they are stable for as long as they are read. The read data is held in core registers without reset and taken into ``clk_reg`` when the acknowledge has passed its synchronizer. The core's reset state also crosses to ``clk_reg`` through a ``sync_2ff``.
+
+``rst_core_n`` is synchronized on both edges (two flops without reset), because the core drives memory pins and an asynchronous clear between clock edges could open a wrong word line in a table. ``rst_bus_n`` and ``rst_reg_n`` are asserted asynchronously and released through a two-flop ``reset_sync``. In ``test_mode`` every synchronizer passes its reset port straight through.
+
+Minimum reset lengths are set by what each reset must clear:
+
+- ``rst_core_n``, 400 ns. The core enters reset 2 cycles after the pin falls. The register front end sees it through its synchronizer within 3 ``clk_reg`` cycles and withdraws a pending request one cycle later, and the core's request synchronizer clears 3 ``clk_core`` cycles after that: 2 × 8.3 + 4 × 40 + 3 × 8.3 = 202 ns. We double it, so that the core never restarts on a stale request.
+- ``rst_reg_n``, 240 ns. A request that the core saw just before the reset is acknowledged at most 8 ``clk_core`` cycles (67 ns) later, and that acknowledge reaches the front end within 3 ``clk_reg`` cycles (120 ns). When the front end leaves reset its acknowledge synchronizer therefore shows the final state: 187 ns, rounded up to 6 cycles.
+- ``rst_bus_n``, 4 ``clk_bus`` cycles. It clears only the two stages and the synchronizer.
+
+After a core reset, ``pixel_control`` runs the clear pass (512 cycles) before the lanes can open, because the SRAMs power up random and keep their contents through a reset.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - lanes
+     - ``event_lane`` x2
+     - two-entry skid buffer with registered ready; photons to the crossbar, closes to ``pixel_control``; drop mode
+   * - crossbar
+     - ``band_crossbar``
+     - eight 4-entry band queues, each taking up to two words a cycle; alternating priority on contention
+   * - band bank
+     - ``band_bank`` x8
+     - scatter-add into its histogram with in-flight forwarding; pass read and write ports; clock gate
+   * - pixel control
+     - ``pixel_control``
+     - run and stop, close compare, drain, passes, clear, drop, reopen
+   * - pile-up
+     - ``pileup_unit``
+     - Coates correction, one (band, bin) a cycle; reciprocal and logarithm tables
+   * - search
+     - ``search_unit``
+     - weighted sum, ``TAPS``-tap correlator, peak tracker, sub-bin refinement, reflectance fit; template table; clock gate
+   * - results
+     - ``result_output``
+     - two-entry output buffer with registered outputs
+   * - register port
+     - ``register_port``, ``config_registers``
+     - front end on ``clk_reg``; registers and table access on ``clk_core``
+   * - pass-through
+     - ``pass_through``
+     - two register stages on ``clk_bus``
+   * - wrappers
+     - ``hist_ram``, ``table_ram``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - macros, ``sg13g2_slgcp_1``, synchronizers
+
+``TAPS`` is the template length, 8 to 16. It is set from the first synthesis to the value whose cell count comes nearest 32,000, since the correlator holds ``TAPS`` multipliers.
+
+Datapath widths follow the function. Raw and corrected counts are 16 bits, band weights 8 bits unsigned, the weighted sum is scaled and saturated to 16 bits, template taps are 8 bits signed (a zero-mean template rejects background) and correlations are 28 bits signed. A 16 x 8 multiplier maps to about 640 cells, so one correlator tap with its adder is about 750 cells.
+
+Event path
+----------
+
+Edges are counted from the one that takes the word at the lane port (edge 0), with no contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 0
+     - lane skid buffer
+   * - 1
+     - band queue
+   * - 2
+     - bank address register, beside the macro
+   * - 3
+     - SRAM samples the read address on port A
+   * - 4
+     - read data captured beside the macro's pin row
+   * - 5
+     - compare, select and saturating increment; SRAM samples the write on port B
+
+The write lands on edge 5, within the limit of 6 cycles after arrival. The macro's read access is 6.37 ns at the slow corner (6.69 ns with a 5% derate). That leaves about 1.0 ns after uncertainty and a scan flop's setup, so nothing but a buffer may sit between the macro's output pins and the capture register. The increment therefore works from the captured word in the next cycle.
+
+A bin read on edge ``r`` must see every earlier write. The writes of the two events read on edges ``r`` − 1 and ``r`` − 2 land on edges ``r`` + 1 and ``r``, and the macro defines no result for a read and a write of one address on the same edge. The bank therefore keeps the bin and count of its last two writes. The increment compares its bin with both, takes the newest match or else the captured word, and adds one, saturating at 65,535. This forwarding loop closes in one cycle beside the macro.
+
+Band queues
+-----------
+
+Each queue takes up to two words a cycle and gives one a cycle to its bank. Its room is 4 less its fill, plus one when a word leaves in the same cycle. With room for two or more, both lanes' words of that band enter, lane 0's first. With room for one, the lane that lost the previous contest at that queue wins, and lane 0 wins the first after reset.
+
+We sized the queue from a same-band burst on both lanes. The fill then goes 2, 3, 4, so three cycles pass at two words a cycle, and afterwards one word a cycle enters while one leaves. A deeper queue would only lengthen the drain at a close. Different bands on the two lanes never put more than one word a cycle into a queue, so the lanes then run at two words a cycle without a stall.
+
+Pixel sequence
+--------------
+
+``pixel_control`` moves through these steps. The lanes open only in ``open`` and ``drop``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - action
+   * - reset clear
+     - 512
+     - zero every bin of every bank after a core reset
+   * - idle
+     -
+     - stopped; waits for ``RUN``
+   * - open
+     -
+     - lanes take words until each has delivered its close
+   * - drain
+     - about 12
+     - wait until the lanes, queues and bank pipelines are empty; compare the close numbers
+   * - pile-up pass
+     - 4,096 + 14
+     - Coates correction of 8 x 512 bins, band by band
+   * - search pass
+     - 512 + ``TAPS`` + 8
+     - load the phase-0 taps, read all eight banks per bin, correlate, track the peak
+   * - refinement
+     - 16 x ``TAPS`` + 8
+     - correlate the 16 phases at the peak
+   * - reflectance fit
+     - ``TAPS`` + 30
+     - re-read the bins under the peak, reciprocal of the template energy, 8 products
+   * - result
+     - 2
+     - result into the output buffer
+   * - clear
+     - 512
+     - zero every bin; then open again, or idle when ``RUN`` is 0
+   * - discard
+     - 512
+     - after unequal closes: clear, then ``drop``
+   * - drop
+     -
+     - the older lane alone, dropping its words through its matching close
+
+From the later close at the port to the result the budget is 12 + 4,110 + 532 + 200 + 42 + 2 = 4,898 cycles at ``TAPS`` = 12 and 4,986 at 16, against the limit of 5,400. The pile-up pass is bound by the single-port tables, so it sets the latency.
+
+Both passes read eight macros spread over the die into one unit. Each bank registers its read data beside the macro, and one more register stage carries it to the shared unit. The pile-up write-back returns the same way. Bank commands are registered in the unit that issues them and again at the bank.
+
+Processing
+----------
+
+The arithmetic below is exact: the reference model and the RTL give the same bits. ``H_b[i]`` is the raw count of band ``b`` in bin ``i``, ``RECIP``, ``LOG`` and ``TEMPLATE`` are the tables, and ``lead(x)`` is the position of the highest set bit of ``x`` > 0.
+
+Pile-up correction
+~~~~~~~~~~~~~~~~~~
+
+For each band ``b`` and each bin ``i`` in rising order, with ``S`` the sum of the band's raw counts in the bins below ``i``:
+
+#. ``D`` = ``SHOTS`` − ``S`` when that is at least 1, else 1 (16 bits).
+#. ``p`` = ``lead(D)``; ``m`` = ``D`` << (15 − ``p``); ``R`` = ``RECIP[m[14:6]]``.
+#. ``q`` = (``H_b[i]`` × ``R``) >> (6 + ``p``), limited to 511.
+#. ``C_b[i]`` = ``LOG[q]`` replaces ``H_b[i]`` in the histogram.
+
+``D`` is the number of shots still able to detect a photon at bin ``i``, and ``q`` is 512 ``H/D``. The host loads ``RECIP[k]`` ≈ 2\ :sup:`15` × 512 / (512 + ``k``) and ``LOG[q]`` ≈ −4,096 ln(1 − ``q``/512), so that ``C`` is the photon rate per shot in units of 1/4,096. Other table contents give other corrections, and the model takes the tables as loaded.
+
+Search
+~~~~~~
+
+#. Weighted sum: ``W[i]`` = min(65,535, (Σ\ :sub:`b` ``WEIGHT_b`` × ``C_b[i]``) >> ``SCALE``), and ``W[i]`` = 0 for ``i`` ≥ 512.
+#. Taps: ``T_p[t]`` = ``TEMPLATE[16p + t]``\ [7:0] as a signed byte, for ``t`` < ``TAPS``.
+#. Correlation: ``X[k]`` = Σ\ :sub:`t<TAPS` ``T_0[t]`` × ``W[k + t]`` for every ``k`` in 0 to 511.
+#. Peak: ``k*`` is the smallest ``k`` with the largest ``X[k]``.
+#. Refinement: ``Y[p]`` = Σ\ :sub:`t<TAPS` ``T_p[t]`` × ``W[k* + t]`` for ``p`` in 0 to 15; ``p*`` is the smallest ``p`` with the largest ``Y[p]``.
+#. ``DEPTH`` = 16 ``k*`` + ``p*``. ``STRENGTH`` is the bit length of ``Y[p*]`` when it is positive, else 0.
+
+Reflectance fit
+~~~~~~~~~~~~~~~
+
+The fit is the least-squares amplitude of the refined template in each band.
+
+#. ``E`` = Σ\ :sub:`t<TAPS` ``T_p*[t]``\ :sup:`2`, at most 19 bits.
+#. ``N_b`` = Σ\ :sub:`t<TAPS` ``T_p*[t]`` × ``C_b[k* + t]``, with ``C_b`` = 0 beyond bin 511.
+#. With ``e`` = ``lead(E)``, ``m`` = ``E`` << (15 − ``e``) when ``e`` ≤ 15, else ``E`` >> (``e`` − 15), and ``R`` = ``RECIP[m[14:6]]``.
+#. ``REFLECTANCE_b`` = 0 when ``E`` = 0 or ``N_b`` ≤ 0, else min(4,095, (``N_b`` × ``R``) >> (13 + ``e``)).
+
+The result has 2 fraction bits in units of ``C``. The reciprocal comes from the pile-up unit's table, which is idle during the search.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (um)
+     - use
+   * - ``u_bank[0..7].u_hist``
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 402.61 x 219.77
+     - histogram; port A reads, port B writes
+   * - ``u_pileup.u_reciprocal``, ``u_pileup.u_log``
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 236.80 x 191.34
+     - reciprocal and logarithm tables
+   * - ``u_search.u_template``
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 236.80 x 118.78
+     - 16 phases x 16 taps
+
+Each macro sits behind a wrapper that ties ``*_DLY`` to 1, ties off the BIST inputs and holds the macro disabled in ``test_mode``. Signal pins are on Metal2 along the bottom edge, and the macros obstruct Metal1 to Metal4. Their supply pins are upright Metal4 stripes, so macros are placed R0 or MX only: a turned macro's stripes would run beside the Metal5 straps that must cross them.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.5:1, long side east-west, set from the first synthesis and frozen at RTL freeze. Utilization is the standard-cell area of the scan-inserted netlist at global placement (no fill, taps or decaps) over the core area less the macros' footprints. The base starts at 50%. The second revision's drop brings it to about 54% in the same outline.
+
+- Bank macros stand in two rows of four along the north and south core edges: banks 0 to 3 on the north row in R0 with their pins facing south, banks 4 to 7 on the south row in MX with their pins facing north. Macros of a pair stand 2 um apart under a placement blockage, because the 2P macro's Metal3 word lines reach both side edges at the same heights and abutted macros would short them. The pairs flank an 80 um corridor at mid-width, so a row needs 4 x 402.6 + 2 x 2 + 80 = 1,694 um.
+- Each bank's logic lies in a strip about 80 um deep along its macro's pin edge.
+- The spine between the strips holds the shared logic from west to east: lanes, test ports and crossbar at the west edge, the pile-up unit with its two tables west of centre, the search unit and the template table across the centre where the eight read buses meet, and the result output at the east edge. No region of the spine exceeds 60% at global placement.
+- The corridors carry the pass-through bus straight from the south edge to the north edge on Metal2 and Metal4. The first stage sits at the spine's south side and the second at its north side, so each stage-to-stage path gets a full 6.25 ns cycle. The register-port pins sit beside the bus pins in the north corridor, with the ``clk_reg`` logic just inside it.
+- If the first synthesis gives a core narrower than about 1,720 um, a row can't hold four macros and a corridor. Rows then hold three macros, banks 3 and 7 move into the spine's east end, and the latency and wire figures are redone before placement.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - contents
+   * - west
+     - 56
+     - events, test, ``clk_core``, ``rst_core_n``
+   * - east
+     - 130
+     - results
+   * - south
+     - 74
+     - ``pt_in``, ``clk_bus``, ``rst_bus_n``
+   * - north
+     - 122
+     - ``pt_out``, register port, ``clk_reg``, ``rst_reg_n``
+
+North and south pins use Metal2 and Metal4 at one track pitch. The 122 north pins take about 40% of the corridor's vertical tracks on those layers.
+
+Power
+-----
+
+Metal1 rails, Metal5 straps across every macro to reach its Metal4 pins, TopMetal1 and TopMetal2 straps, and a ring on both top metals. The block's supply pins are the TopMetal2 straps. Static drop is at most 3% per rail at the slow corner. A TopMetal2 line over 5 um wide keeps 5 um from any neighbour that runs beside it for over 50 um, rings included. Signals use Metal2 to Metal5 only, and no signal crosses a macro.
+
+Clock trees and test
+--------------------
+
+- ``clk_core`` enters at the west edge. One tree serves the registers and the 19 macro clock pins, with the macros balanced to the registers or slightly early, because the read capture has about 1.0 ns to spare. Clock gates (``sg13g2_slgcp_1`` in ``clock_gate``) sit at the root of each bank's registers and of the search unit's registers. Liberty's fanout limit of 8 binds every level of the tree.
+- ``clk_bus`` enters at the south corridor and serves only the pass-through. ``clk_reg`` enters at the north corridor.
+- Eight scan chains, balanced to within one flop, are stitched by placement. The ``clk_bus`` and ``clk_reg`` flops share the last chain with core flops, with a lockup latch at each change of clock. No chain ends on a synchronizer's first stage.
+- In ``shift`` the tester drives the three clocks in phase at 20 MHz with ``test_mode`` = 1 and ``scan_en`` = 1. There is no separate capture mode.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input delay
+     - output delay
+     - load
+   * - events
+     - ``clk_core``
+     - 3.3 ns
+     - 3.3 ns
+     - 10 fF
+   * - results
+     - ``clk_core``
+     - 4.2 ns
+     - 4.2 ns
+     - 30 fF
+   * - pass-through
+     - ``clk_bus``
+     - 2.8 ns
+     - 3.1 ns
+     - 10 fF
+   * - register port
+     - ``clk_reg``
+     - 16 ns
+     - 16 ns
+     - 10 fF
+   * - test
+     - ``clk_core``
+     - 20% of the period
+     - 20% of the period
+     - 10 fF
+
+Every input is driven by ``sg13g2_buf_4``. Setup uncertainty is 3% of each period (0.25, 0.1875 and 1.2 ns; 1.5 ns in ``shift``) and hold uncertainty 50 ps. Resets are bounded by ``set_max_delay`` of at most 8 ns. Timing is signed off at the slow corner (1.08 V, 125 C) and, for hold, also at the fast corner.
