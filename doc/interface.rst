@@ -193,7 +193,7 @@ Each lane is an ordered stream of the photons of one pixel followed by that pixe
 - A lane's ready falls after it has taken a close, and stays low until the block reopens the lanes. Words offered meanwhile wait.
 - The pixel closes when both lanes have delivered their close. Every photon taken on a lane before its close belongs to that pixel, whatever the timing of the other lane.
 - When the two close numbers are equal, the pixel is processed and gives one result beat with that number.
-- When they differ, the pixel is discarded and ``DISCARDS`` counts up. The histograms are cleared. Then the lane whose number is older opens alone and discards its words up to and including its first close whose number ``n`` is not older than the other lane's number ``k``, that is, (``k`` − ``n``) mod 4,096 is 0 or at least 2,048. Lane 0 is the older one when (``n1`` − ``n0``) mod 4,096 lies in 1 to 2,047, and lane 1 otherwise. Both lanes then reopen together. This realigns two streams that a reset or a lost word has put out of step, at the cost of one or two pixels.
+- When they differ, the pixel is discarded and ``DISCARDS`` counts up. The histograms are cleared. Then the lane whose number is older opens alone and discards its words up to and including its first close whose number ``n`` is not older than the other lane's number ``k``, that is, (``k`` − ``n``) mod 4,096 is 0 or at least 2,048. Lane 0 is the older one when (``n1`` − ``n0``) mod 4,096 lies in 1 to 2,047, and lane 1 otherwise. Both lanes then reopen together. When ``RUN`` is 0 at the end of the clear, or falls during the drop, the block stops instead: the dropping lane takes no more words, its closes already taken are consumed, and the next pixel after a restart is compared again. This realigns two streams that a reset or a lost word has put out of step, at the cost of one or two pixels.
 - Two photons with the same band and bin, in one cycle on both lanes or back to back, are each counted once. A count saturates at 65,535.
 - A lane whose queue has room for one word only, while the other lane offers a word of the same band, gets it if it lost the previous such contest at that queue (lane 0 wins the first). A lane's word therefore waits at most one cycle at the crossbar while the block is open.
 - A pixel may have no photons.
@@ -260,7 +260,7 @@ Registers are 16 bits wide. Bits that the table does not name read 0, and writes
    * - 0x0002
      - ``STATUS``
      - R, W1C
-     - 0x0001
+     - 0x0005
      - [0] ``STOPPED``, [1] ``REFUSED``, [2] ``CLEARING``
    * - 0x0003
      - ``SHOTS``
@@ -303,12 +303,13 @@ Registers are 16 bits wide. Bits that the table does not name read 0, and writes
      - undefined
      - tap ``t`` of phase ``p`` at 0x1400 + 16\ ``p`` + ``t``, two's complement in [7:0]; [15:8] is stored and not used
 
-``STATUS.STOPPED`` is 1 while ``RUN`` is 0 and no pixel is in progress. A pixel is in progress from the moment the lanes open until the clear after its result. ``STATUS.CLEARING`` is 1 while the histograms are being cleared. ``STATUS.REFUSED`` is set by a refused access and cleared by writing 1 to bit 1 of ``STATUS``. Other bits of a ``STATUS`` write are ignored.
+``STATUS.STOPPED`` is 1 while ``RUN`` is 0 and no pixel is in progress, so it reads 1 from reset on, with ``CLEARING`` 1 until the clear after reset ends. A pixel is in progress from the moment the lanes open until the clear after its result. ``STATUS.CLEARING`` is 1 while the histograms are being cleared. ``STATUS.REFUSED`` is set by a refused access and cleared by writing 1 to bit 1 of ``STATUS``. Other bits of a ``STATUS`` write are ignored.
 
 Where requests meet
 -------------------
 
 - An access marked "stopped" while ``STOPPED`` is 0 is refused: a write is dropped, a read returns 0, ``REFUSED`` is set, and ``reg_ack`` is given as usual. A table or weight therefore never changes during a pixel, and a pass never meets a table write.
+- Reads of the registers and tables marked "stopped" are refused in the same way while ``STOPPED`` is 0.
 - ``CONTROL``, ``STATUS``, ``INFO``, ``PIXELS`` and ``DISCARDS`` can be read at any time, also during a pass. ``PIXELS`` counts up when a result enters the output buffer.
 - Writing ``RUN`` = 1 while stopped opens the lanes after any clear in progress. Writing ``RUN`` = 0 during a pixel lets that pixel finish. ``STOPPED`` rises after its clear ends.
 - Two photons on one bin are both counted, in either order. The order of photons within a pixel does not change the result.
@@ -327,7 +328,7 @@ Each clock domain has its own reset. A reset of one domain alone affects that do
      - effect
    * - ``rst_core_n``
      - 400 ns (48 ``clk_core`` cycles)
-     - All core registers take their reset values: ``RUN`` = 0, weights, ``SHOTS`` and ``SCALE`` 0, counters 0. The pixel in progress and any buffered result are lost, and ``res_valid`` and the readies are low. The tables keep their contents. The histograms are cleared after release, which takes 520 cycles; ``CLEARING`` is 1 meanwhile. The lanes open once the clear has ended and ``RUN`` has been written 1.
+     - All core registers take their reset values: ``RUN`` = 0, weights, ``SHOTS`` and ``SCALE`` 0, counters 0. The pixel in progress and any buffered result are lost, and ``res_valid`` and the readies are low. The tables keep their contents. The histograms are cleared after release, which ends at most 520 cycles after ``rst_core_n`` rises, and ``CLEARING`` is 1 meanwhile. The lanes open once the clear has ended and ``RUN`` has been written 1.
    * - ``rst_reg_n``
      - 240 ns (6 ``clk_reg`` cycles)
      - The register port front end returns to idle and ``reg_ack`` is 0. A transfer in flight is either performed whole, with the address and data that the host presented, or not at all. Read it back to tell which.
@@ -337,7 +338,7 @@ Each clock domain has its own reset. A reset of one domain alone affects that do
 
 The core reset is taken into ``clk_core`` by a synchronizer on both edges, so the core enters reset two cycles after ``rst_core_n`` falls and leaves it two cycles after ``rst_core_n`` rises. No register that drives a memory pin changes between clock edges, so a reset never damages a table word. The other two resets act at once and are released through a synchronizer.
 
-A register transfer in flight when ``rst_core_n`` is asserted is completed after the core leaves reset: the access is then performed on the reset values, and a read returns the value after reset. The host sees exactly one acknowledge. The core's minimum length covers the register port noticing the reset (two ``clk_reg`` cycles of synchronizer) and withdrawing its request before the core restarts.
+A register transfer in flight when ``rst_core_n`` is asserted is completed after the core leaves reset: the access is then performed on the reset values, and a read returns the value after reset. The host sees exactly one acknowledge. A write that was acknowledged before the core entered reset is cleared by the reset like any other register value, and is not repeated. The core's minimum length covers the register port noticing the reset (two ``clk_reg`` cycles of synchronizer) and withdrawing its request before the core restarts.
 
 No port takes a word while the logic behind it is in reset: the readies and ``res_valid`` are 0 from the core's entry into reset, ``reg_ack`` is 0 during a register port reset, and ``pt_out`` is 0 during a pass-through reset.
 

@@ -1,0 +1,53 @@
+// Two-entry result buffer with registered outputs.
+module result_output (
+    input          clk,
+    input          rst_n,
+    input          in_valid,
+    output         in_ready,
+    input  [127:0] in_data,
+    output         res_valid,
+    output [127:0] res_data,
+    input          res_ready
+);
+
+reg         head_valid;   // drives the port
+reg [127:0] head_data;
+reg         spare_valid;  // second entry, behind the head
+reg [127:0] spare_data;
+
+wire take = in_valid & in_ready;
+wire leave = head_valid & res_ready;
+
+assign in_ready = ~(head_valid & spare_valid);
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        head_valid <= 1'b0;
+        head_data <= 128'd0;
+        spare_valid <= 1'b0;
+        spare_data <= 128'd0;
+    end else begin
+        // HEAD
+        if (leave & spare_valid) begin
+            head_data <= spare_data;
+        end else if (take & (leave | ~head_valid)) begin
+            head_valid <= 1'b1;
+            head_data <= in_data;
+        end else if (leave) begin
+            head_valid <= 1'b0;
+        end
+
+        // SPARE
+        if (take & head_valid & (spare_valid | ~leave)) begin
+            spare_valid <= 1'b1;
+            spare_data <= in_data;
+        end else if (leave) begin
+            spare_valid <= 1'b0;
+        end
+    end
+end
+
+assign res_valid = head_valid;
+assign res_data = head_data;
+
+endmodule
