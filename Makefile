@@ -1,0 +1,95 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+TAPS ?= 12
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+
+BUILD_DIR := build/ranger
+STAMP_DIR := build/flow/stamps
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+# SYNTHESIS
+CLOCK_PERIOD := 8.333
+
+# FLOORPLAN
+UTILIZATION := 50
+ASPECT := 1.5
+CORE_MARGIN := 15
+CORRIDOR := 80
+MACRO_GAP := 2
+MACRO_HALO := 3
+BANK_STRIP := 80
+TABLE_CHANNEL := 60
+SIGNAL_LAYERS := Metal2-Metal5
+
+# PLACEMENT
+PLACE_DENSITY := 0.56
+FUNC_SDC := sdc/ranger_func.sdc
+
+export THREADS TAPS RTL_FILES BUILD_DIR CLOCK_PERIOD
+export UTILIZATION ASPECT CORE_MARGIN CORRIDOR MACRO_GAP MACRO_HALO BANK_STRIP TABLE_CHANNEL SIGNAL_LAYERS
+export PLACE_DENSITY FUNC_SDC
+
+.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-fault clean FORCE
+all: place
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+place: $(BUILD_DIR)/place.odb
+
+# STAMPS
+# A stage reruns when the content of its inputs or settings changes. Each
+# stamp holds their hashes and is rewritten only when that list differs.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+$(STAMP_DIR)/synth: FORCE
+	$(call stamp,$(RTL_FILES) flow/setup.tcl flow/synth.tcl,TAPS=$(TAPS) CLOCK_PERIOD=$(CLOCK_PERIOD))
+
+$(STAMP_DIR)/floorplan: $(BUILD_DIR)/synth.v FORCE
+	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,$(UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(CORRIDOR) $(MACRO_GAP) $(MACRO_HALO) $(BANK_STRIP) $(TABLE_CHANNEL) $(SIGNAL_LAYERS) THREADS=$(THREADS))
+
+$(STAMP_DIR)/pdn: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/pdn.tcl,THREADS=$(THREADS))
+
+$(STAMP_DIR)/place: $(BUILD_DIR)/pdn.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/place.tcl flow/pins.tcl flow/scan.tcl flow/report.tcl $(FUNC_SDC),$(PLACE_DENSITY) $(BANK_STRIP) THREADS=$(THREADS))
+
+# STAGES
+$(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth
+	@mkdir -p $(@D)
+	yosys -c flow/synth.tcl > $(BUILD_DIR)/synth.log || { tail -20 $(BUILD_DIR)/synth.log; exit 1; }
+	cat $(BUILD_DIR)/synth_cells.txt
+
+$(BUILD_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan.log
+
+$(BUILD_DIR)/pdn.odb: $(STAMP_DIR)/pdn
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/pdn.log
+
+$(BUILD_DIR)/place.odb: $(STAMP_DIR)/place
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log
+
+# CHECKS
+check-floorplan: $(BUILD_DIR)/place.odb
+	PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a copy of the placed design with one bank turned.
+FAULT_DIR := build/flow/fault
+check-floorplan-fault: $(BUILD_DIR)/place.odb
+	@mkdir -p $(FAULT_DIR)
+	echo 'read_db $<' > $(FAULT_DIR)/turn.tcl
+	echo 'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] getName] eq "RM_IHPSG13_2P_512x16_c2_bm_bist"} { $$inst setPlacementStatus PLACED; $$inst setOrient R90; break } }' >> $(FAULT_DIR)/turn.tcl
+	echo 'write_db $(FAULT_DIR)/turned.odb' >> $(FAULT_DIR)/turn.tcl
+	$(OPENROAD) $(FAULT_DIR)/turn.tcl > $(FAULT_DIR)/turn.log
+	! PLACED_DB=$(FAULT_DIR)/turned.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FAULT_DIR)/check.log
+	grep 'FAIL macro .* is R90, not R0 or MX' $(FAULT_DIR)/check.log
+
+clean:
+	rm -rf $(BUILD_DIR) $(STAMP_DIR)

@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+set out $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+read_db $out/pdn.odb
+foreach lib [liberty_files slow] {
+  read_liberty $lib
+}
+set block [ord::get_db_block]
+
+# Wires are estimated from the kit's layer resistance and capacitance.
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal4
+set_dont_use $dont_use
+
+# GLOBAL PLACEMENT
+# A first pass without pins places the flops for the scan chains and gives
+# the pin placer the cells' positions.
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan.tcl]
+global_connect
+
+# The constraints are read once the lockup latches exist. The pins are
+# placed again within their edges, and the cells follow them. Timing weights
+# the nets, but the resizer's trial buffers are not kept, so that density and
+# utilization stay those of the scan netlist.
+read_sdc $::env(FUNC_SDC)
+source [file join [file dirname [info script]] pins.tcl]
+place_pins -hor_layers $pin_layers_across -ver_layers $pin_layers_up \
+  -min_distance 1 -min_distance_in_tracks
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
+
+write_db $out/place.odb
+write_def $out/place.def
+
+# FLOORPLAN FIGURES
+set summary [open $out/place_summary.rpt w]
+puts $summary [format "utilization %.1f%%" [utilization $block]]
+set densities [region_densities $block 200 $::env(BANK_STRIP)]
+dict for {name density} $densities {
+  puts $summary [format "density %-16s %5.1f%%" $name $density]
+}
+puts $summary [format "density highest %.1f%%" [tcl::mathfunc::max {*}[dict values $densities]]]
+
+# TIMING
+# Removing ABC's buffers left nets of several hundred loads, so timing is
+# read after a trial repair of slew, capacitance and fanout. The saved
+# database does not include it.
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+foreach group [concat [lmap clock [all_clocks] {get_name $clock}] {{path delay}}] {
+  set paths [find_timing_paths -path_group $group -path_delay max -group_path_count 1]
+  if {[llength $paths]} {
+    puts $summary [format "setup slack %-10s %8.3f ns" $group [get_property [lindex $paths 0] slack]]
+  }
+}
+close $summary
+
+file delete $out/place_timing.rpt
+foreach clock [all_clocks] {
+  report_checks -path_delay max -path_group [get_name $clock] -group_path_count 3 \
+    -fields {slew cap fanout} -digits 3 >> $out/place_timing.rpt
+}
+report_checks -path_delay max -path_group {path delay} -group_path_count 3 -digits 3 \
+  >> $out/place_timing.rpt
+check_setup -verbose > $out/place_check_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $out/place_electrical.rpt
+puts [exec cat $out/place_summary.rpt]

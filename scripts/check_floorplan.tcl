@@ -1,0 +1,304 @@
+source flow/report.tcl
+
+set database [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/ranger/place.odb"}]
+read_db $database
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+set corridor {}
+
+proc fail {message} {
+  lappend ::failures $message
+}
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)]} {
+    fail "setting $name is not given"
+    return ""
+  }
+  return $::env($name)
+}
+
+# FLOW SETTINGS
+if {[setting UTILIZATION] != 50} {
+  fail "utilization target is [setting UTILIZATION]%, not 50%"
+}
+if {[setting ASPECT] != 1.5} {
+  fail "aspect ratio setting is [setting ASPECT], not 1.5"
+}
+if {[setting CORRIDOR] < 80} {
+  fail "corridor setting is [setting CORRIDOR] um, under 80 um"
+}
+if {[setting MACRO_GAP] < 2} {
+  fail "macro gap setting is [setting MACRO_GAP] um, under 2 um"
+}
+if {[setting SIGNAL_LAYERS] ne "Metal2-Metal5"} {
+  fail "signal layers setting is [setting SIGNAL_LAYERS], not Metal2-Metal5"
+}
+
+# ROUTING LAYERS
+set lowest [$block getMinRoutingLayer]
+set highest [$block getMaxRoutingLayer]
+set lowest_name [expr {$lowest > 0 ? [[$tech findRoutingLayer $lowest] getName] : "unset"}]
+set highest_name [expr {$highest > 0 ? [[$tech findRoutingLayer $highest] getName] : "unset"}]
+if {$lowest_name ne "Metal2" || $highest_name ne "Metal5"} {
+  fail "signal routing layers are $lowest_name to $highest_name, not Metal2 to Metal5"
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set ratio [expr {double([$die dx]) / [$die dy]}]
+if {abs($ratio - 1.5) > 0.005} {
+  fail [format "die is %.2f x %.2f um, a ratio of %.3f, not 1.5 with the long side east-west" \
+    [um [$die dx]] [um [$die dy]] $ratio]
+}
+set used [utilization $block]
+if {abs($used - 50.0) > 3.0} {
+  fail [format "utilization is %.1f%%, outside 50 +- 3%%" $used]
+}
+
+# MACROS
+set banks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni {R0 MX}} {
+    fail "macro $name is [$inst getOrient], not R0 or MX"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro $name is not inside the core"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % 5 || $y % 5} {
+    fail "macro $name is off the manufacturing grid"
+  }
+  if {[$master getName] eq "RM_IHPSG13_2P_512x16_c2_bm_bist"} {
+    regexp {u_bank\\?\[(\d+)} $name -> number
+    dict set banks $number $inst
+  }
+}
+
+proc covered {x0 y0 x1 y1} {
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The rows hold four banks each where the core takes them, three otherwise
+# with banks 3 and 7 at the east end of the spine.
+set bank_master [[ord::get_db] findMaster RM_IHPSG13_2P_512x16_c2_bm_bist]
+set row_of_four [expr {4 * [$bank_master getWidth] + 2 * $dbu * [setting MACRO_GAP] + $dbu * [setting CORRIDOR] + 2 * $dbu * [setting MACRO_HALO]}]
+if {[$core dx] >= $row_of_four} {
+  set rows {{0 1 2 3} R0 north {4 5 6 7} MX south}
+} else {
+  set rows {{0 1 2} R0 north {4 5 6} MX south}
+  foreach number {3 7} {
+    if {![dict exists $banks $number]} continue
+    set box [[dict get $banks $number] getBBox]
+    if {[$box xMax] != [$core xMax] || [$box yMax] >= [$core yMax] || [$box yMin] <= [$core yMin]} {
+      fail "bank $number is not at the east end of the spine"
+    }
+  }
+}
+
+foreach {row orientation edge} $rows {
+  set placed {}
+  foreach number $row {
+    if {![dict exists $banks $number]} {
+      fail "bank $number has no macro"
+      continue
+    }
+    set inst [dict get $banks $number]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orientation} {
+      fail "bank $number is [$inst getOrient], not $orientation on the $edge row"
+    }
+    set at_edge [expr {$edge eq "north" ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+    if {!$at_edge} {
+      fail "bank $number is not on the $edge core edge"
+    }
+    lappend placed [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] $number]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set corridors 0
+  foreach west [lrange $placed 0 end-1] east [lrange $placed 1 end] {
+    set gap [expr {[lindex $east 0] - [lindex $west 1]}]
+    set pair "banks [lindex $west 4] and [lindex $east 4]"
+    if {$gap >= 80 * $dbu} {
+      incr corridors
+      dict set corridor $edge [list [lindex $west 1] [lindex $east 0]]
+    } elseif {$gap < 2 * $dbu} {
+      fail [format "%s stand %.2f um apart, under 2 um" $pair [um $gap]]
+    } elseif {![covered [lindex $west 1] [lindex $west 2] [lindex $east 0] [lindex $west 3]]} {
+      fail "$pair have no placement blockage over their gap"
+    }
+  }
+  if {$corridors != 1} {
+    fail "the $edge row has $corridors corridors of 80 um, not one"
+  }
+}
+
+# PINS
+set edges {
+  west {clk_core rst_core_n ev0_* ev1_* test_mode scan_*}
+  east {res_*}
+  south {pt_in* clk_bus rst_bus_n}
+  north {pt_out* clk_reg rst_reg_n reg_*}
+}
+
+proc expected_edge {name} {
+  dict for {edge patterns} $::edges {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $edge
+      }
+    }
+  }
+  return ""
+}
+
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set wanted [expected_edge $name]
+  if {$wanted eq ""} {
+    fail "pin $name belongs to no edge"
+    continue
+  }
+  set placed 0
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ni {PLACED FIRM LOCKED FIXED COVER}} continue
+    foreach box [$bpin getBoxes] {
+      set placed 1
+      set layer [[$box getTechLayer] getName]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[$box xMin] == [$die xMin]} {
+        set edge west
+      } elseif {[$box xMax] == [$die xMax]} {
+        set edge east
+      } elseif {[$box yMin] == [$die yMin]} {
+        set edge south
+      } else {
+        set edge north
+      }
+      if {$edge ne $wanted} {
+        fail "pin $name is on the $edge edge, not the $wanted edge"
+      } elseif {$edge in {north south}} {
+        if {$layer ni {Metal2 Metal4}} {
+          fail "pin $name is on $layer, not Metal2 or Metal4"
+        }
+        if {![dict exists $corridor $edge]} continue
+        lassign [dict get $corridor $edge] x0 x1
+        if {$x < $x0 || $x > $x1} {
+          fail "pin $name is outside the $edge corridor"
+        }
+      } elseif {$layer ni {Metal2 Metal3 Metal4 Metal5}} {
+        fail "pin $name is on $layer, outside Metal2 to Metal5"
+      }
+    }
+  }
+  if {!$placed} {
+    fail "pin $name is not placed"
+  }
+}
+
+# PLACEMENT
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced} {
+  fail "$unplaced instances are not placed"
+}
+dict for {region density} [region_densities $block 200 [setting BANK_STRIP]] {
+  if {$density >= 60.0} {
+    fail [format "%s is at %.1f%% density, not under 60%%" $region $density]
+  }
+}
+
+# SUPPLIES
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isSpecial]} {
+      incr floating
+      if {$floating <= 5} {
+        fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+    }
+  }
+}
+if {$floating > 5} {
+  fail "[expr {$floating - 5}] more supply pins are on no supply net"
+}
+
+# SCAN CHAINS
+# Each chain is traced from its scan input through the flops' SCD pins and
+# the lockup latches to its scan output.
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    fail "scan chain $chain has no scan port"
+    continue
+  }
+  set net [$input getNet]
+  set length 0
+  set visited {}
+  while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
+    dict set visited [$net getName] 1
+    if {[$output getNet] eq $net} break
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set master [[$iterm getInst] getMaster]
+      if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dll* [$master getName]])} {
+        set out [[$iterm getInst] findITerm Q]
+        set next [$out getNet]
+        if {$pin eq "SCD"} {
+          incr length
+        }
+        break
+      }
+    }
+    set net $next
+  }
+  if {$net eq "NULL" || [$output getNet] ne $net} {
+    fail "scan chain $chain does not reach scan_out\[$chain\]"
+  }
+  lappend lengths $length
+}
+if {[llength $lengths] == 8} {
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  if {$longest - $shortest > 1} {
+    fail "scan chains hold $shortest to $longest flops, not balanced within one"
+  }
+}
+
+# VERDICT
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts [format "floorplan check passed: die %.2f x %.2f um, utilization %.1f%%, scan chains of %s flops" [um [$die dx]] [um [$die dy]] $used [join [lsort -unique $lengths] " and "]]
