@@ -31,12 +31,12 @@ The plan was reviewed before design work by readers who had no part in it and we
      - With fixed lane-0 priority, both lanes on one band starve lane 1, and a close on lane 1 is never taken.
      - medium
      - Queues take two words a cycle, and with room for one the lane that lost last time wins.
-     - bench ``same_band``: both lanes on one band for thousands of cycles, a close on lane 1, an assertion bounding each lane's wait
+     - bench ``fairness``: both lanes on one band for thousands of cycles, a close on lane 1, an assertion bounding each lane's wait
    * - R5
      - With one write a cycle and one read a cycle, entries 2 to 4 of each queue were unreachable.
      - medium
      - The two-write queues of R4 fill during same-band bursts. The specification sizes the depth from that burst.
-     - bench ``same_band``: bursts that fill a queue and stall the lanes; coverage of the full and almost-full branches
+     - bench ``fairness``: bursts that fill a queue and stall the lanes; coverage of the full and almost-full branches
    * - R6
      - 16 x 16 multipliers (1,415 cells each) put the block at 38,000 to 40,000 cells.
      - medium
@@ -66,12 +66,12 @@ The plan was reviewed before design work by readers who had no part in it and we
      - An asynchronous core reset close to a clock edge clears the registers driving a table macro's enable and address at different moments inside its setup window, which can damage table words that are meant to survive the reset.
      - high
      - The core reset is synchronized on both edges, so every register that drives a memory pin changes only at a clock edge, with timed paths.
-     - recovery and removal timing of the core reset at sign-off; bench ``core_reset`` reads the tables back after a reset during a pass
+     - recovery and removal timing of the core reset at sign-off, which is where the hazard shows; bench ``core_reset`` checks that results after a reset in mid-pixel still match the model
    * - C3
      - A register-port reset alone clears the held address and data while the core may still be sampling them, so a wrong word is written. A core reset clears read data while its acknowledge is in flight, so the host reads 0.
      - medium
      - The held address, data and read data have no reset. The core copies the request on the cycle it sees it. The front end withdraws its request while the core is in reset and raises it again afterwards. Each reset's minimum length covers the handshake.
-     - bench ``reset_transfer``: a reset of each domain in each cycle of a register transfer, with writes read back and reads compared
+     - bench ``reset_minimum``: a reset of each domain in each cycle of a register transfer, with writes read back and reads compared
    * - C4
      - Pixels closed while the tables were being loaded after power-up returned normal-looking results from undefined words, and a weight write during the search pass weighted early and late bins differently.
      - medium

@@ -18,7 +18,10 @@ reg [127:0] spare_data;
 wire take = in_valid & in_ready;
 wire leave = head_valid & res_ready;
 
-assign in_ready = ~(head_valid & spare_valid);
+// A taken beat leaves the head empty for one cycle before the spare moves up.
+// res_ready then reaches only head_valid, and not the enables of 256 data flops,
+// which the 4.2 ns input budget leaves too little time to buffer.
+assign in_ready = ~spare_valid;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -28,20 +31,23 @@ always @(posedge clk or negedge rst_n) begin
         spare_data <= 128'd0;
     end else begin
         // HEAD
-        if (leave & spare_valid) begin
-            head_data <= spare_data;
-        end else if (take & (leave | ~head_valid)) begin
-            head_valid <= 1'b1;
-            head_data <= in_data;
-        end else if (leave) begin
+        if (leave) begin
             head_valid <= 1'b0;
+        end else if (~head_valid & (spare_valid | take)) begin
+            head_valid <= 1'b1;
+        end
+
+        if (~head_valid & spare_valid) begin
+            head_data <= spare_data;
+        end else if (~head_valid & take) begin
+            head_data <= in_data;
         end
 
         // SPARE
-        if (take & head_valid & (spare_valid | ~leave)) begin
+        if (head_valid & take) begin
             spare_valid <= 1'b1;
             spare_data <= in_data;
-        end else if (leave) begin
+        end else if (~head_valid) begin
             spare_valid <= 1'b0;
         end
     end
