@@ -32,7 +32,7 @@ export THREADS TAPS RTL_FILES BUILD_DIR CLOCK_PERIOD
 export UTILIZATION ASPECT CORE_MARGIN CORRIDOR MACRO_GAP MACRO_HALO BANK_STRIP TABLE_CHANNEL SIGNAL_LAYERS
 export PLACE_DENSITY FUNC_SDC
 
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-fault clean FORCE
+.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-fault four-state ci clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth.v
@@ -90,6 +90,20 @@ check-floorplan-fault: $(BUILD_DIR)/place.odb
 	$(OPENROAD) $(FAULT_DIR)/turn.tcl > $(FAULT_DIR)/turn.log
 	! PLACED_DB=$(FAULT_DIR)/turned.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FAULT_DIR)/check.log
 	grep 'FAIL macro .* is R90, not R0 or MX' $(FAULT_DIR)/check.log
+
+four-state:
+	bash scripts/four_state_reset.sh
+
+# CONTINUOUS INTEGRATION
+# The bench with its mutants on the RTL, the flow through global placement,
+# the floorplan and scan checks, the constraints on the placed design and the
+# four-state reset check.
+ci:
+	signoff run signoff/ranger.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	signoff run signoff/ranger.toml --early $(BUILD_DIR)/place.odb -j $(THREADS) --out build/signoff/ci-early
+	$(MAKE) four-state
 
 clean:
 	rm -rf $(BUILD_DIR) $(STAMP_DIR)
