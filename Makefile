@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 8
-TAPS ?= 12
+TAPS ?= 10
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
 BUILD_DIR := build/ranger

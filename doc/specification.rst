@@ -80,7 +80,31 @@ Units
      - ``hist_ram``, ``table_ram``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - macros, ``sg13g2_slgcp_1``, synchronizers
 
-``TAPS`` is the template length, 8 to 16. It is set from the first synthesis to the value whose cell count comes nearest 32,000, since the correlator holds ``TAPS`` multipliers.
+``TAPS`` is the template length, 8 to 16. It is set from the first synthesis to the value whose cell count comes nearest 32,000, since the correlator holds ``TAPS`` multipliers. The counts below are Yosys's mapped cells without ABC's buffers and ties (``make synth``, section "Cell counts" of the run records). We chose ``TAPS`` = 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - search unit
+     - block
+   * - 8
+     - 17,753
+     - 31,062
+   * - 10
+     - 19,412
+     - 32,351
+   * - 12
+     - 21,206
+     - 34,452
+   * - 14
+     - 22,452
+     - 35,523
+   * - 16
+     - 24,227
+     - 37,609
+
+The rows for 8, 14 and 16 come from the first synthesis. The rows for 10 and 12 were taken again after the search unit was pipelined for timing, which added about 230 cells at 10. Repeated runs of the same RTL differ by up to 200 cells in the units that ``TAPS`` does not touch, so 8 (31,062) and 10 (32,351) are close. We took 10, the longer template, since it is the nearer in the later count.
 
 Datapath widths follow the function. Raw and corrected counts are 16 bits, band weights 8 bits unsigned, the weighted sum is scaled and saturated to 16 bits, template taps are 8 bits signed (a zero-mean template rejects background) and correlations are 28 bits signed. A 16 x 8 multiplier maps to about 640 cells, so one correlator tap with its adder is about 750 cells.
 
@@ -145,13 +169,13 @@ Pixel sequence
      - 4,096 + 14
      - Coates correction of 8 x 512 bins, band by band
    * - search pass
-     - 512 + ``TAPS`` + 8
+     - 521 + ``TAPS``
      - load the phase-0 taps, read all eight banks per bin, correlate, track the peak
    * - refinement
-     - 16 x ``TAPS`` + 8
+     - 16 x ``TAPS`` + 11
      - correlate the 16 phases at the peak
    * - reflectance fit
-     - ``TAPS`` + 30
+     - ``TAPS`` + 26
      - re-read the bins under the peak, reciprocal of the template energy, 8 products
    * - result
      - 2
@@ -166,7 +190,7 @@ Pixel sequence
      -
      - the older lane alone, dropping its words through its matching close
 
-From the later close at the port to the result the budget is 12 + 4,110 + 532 + 200 + 42 + 2 = 4,898 cycles at ``TAPS`` = 12 and 4,986 at 16, against the limit of 5,400. The pile-up pass is bound by the single-port tables, so it sets the latency.
+From the later close at the port to the result the budget is 12 + 4,110 + 531 + 171 + 36 + 2 = 4,862 cycles at ``TAPS`` = 10 and about 4,980 at 16, against the limit of 5,400. The bench measures the largest close-to-result time of its workload (``FIGURE result_latency_cycles``). The pile-up pass is bound by the single-port tables, so it sets the latency.
 
 Both passes read eight macros spread over the die into one unit. Each bank registers its read data beside the macro, and one more register stage carries it to the shared unit. The pile-up write-back returns the same way. Bank commands are registered in the unit that issues them and again at the bank.
 
@@ -243,7 +267,9 @@ The outline is a rectangle of 1.5:1, long side east-west, set from the first syn
 - Each bank's logic lies in a strip about 80 um deep along its macro's pin edge.
 - The spine between the strips holds the shared logic from west to east: lanes, test ports and crossbar at the west edge, the pile-up unit with its two tables west of centre, the search unit and the template table across the centre where the eight read buses meet, and the result output at the east edge. No region of the spine exceeds 60% at global placement.
 - The corridors carry the pass-through bus straight from the south edge to the north edge on Metal2 and Metal4. The first stage sits at the spine's south side and the second at its north side, so each stage-to-stage path gets a full 6.25 ns cycle. The register-port pins sit beside the bus pins in the north corridor, with the ``clk_reg`` logic just inside it.
-- If the first synthesis gives a core narrower than about 1,720 um, a row can't hold four macros and a corridor. Rows then hold three macros, banks 3 and 7 move into the spine's east end, and the latency and wire figures are redone before placement.
+- If the first synthesis gives a core narrower than 1,700 um (four macros, two 2 um gaps, the corridor and a 3 um halo at each end), a row can't hold four macros and a corridor. Rows then hold a pair at the west edge, the corridor and a single bank, and banks 3 and 7 move into the spine's east end, one bank strip in from the rows.
+
+The first synthesis gave 525,316 um2 of standard cells with scan flops at ``TAPS`` = 12 and 827,000 um2 of macros, so the core is (525,316 / 0.5 + 826,599) = 1.88 mm2. At 1.5:1 with a 15 um margin that is a die of 1,718.0 x 1,145.3 um and a core of 1,687.2 x 1,115.1 um, narrower than a row of four. We use the three-bank rows. The latency is unchanged, since every bank keeps its own register stages and the read buses keep their one transfer register. The read buses of banks 3 and 7 get shorter, because those banks now sit beside the search unit, and the longest read bus runs from bank 0 at the west edge to the search unit east of the corridor, about 1,000 um. The pile-up tables stand west of centre, and the template table stands beside the corridor at mid-height, because a table across the centre would block the pass-through bus. The outline is set again from the synthesis at the chosen ``TAPS`` and frozen at RTL freeze.
 
 .. list-table:: Pins per edge
    :header-rows: 1

@@ -1,6 +1,6 @@
 import math
 
-TAPS = 12  # template length, 8 to 16; must match the RTL parameter
+TAPS = 10  # template length, 8 to 16; must match the RTL parameter
 BANDS = 8
 BINS = 512
 PHASES = 16

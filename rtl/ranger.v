@@ -1,6 +1,6 @@
 // Top level of the ranger photon-counting depth and reflectance engine.
 module ranger #(
-    parameter TAPS = 12
+    parameter TAPS = 10
 ) (
     input          clk_core,
     input          rst_core_n,

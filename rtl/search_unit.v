@@ -42,6 +42,9 @@ module search_unit #(
 
     localparam integer SEARCH_LAST  = 510 + TAPS;   // 512 bins and TAPS - 1 zeros
     localparam integer TAP_LAST     = TAPS - 1;
+    localparam integer GROUP_TAPS   = 4;            // correlator taps on one sample copy
+    localparam integer LAST_GROUP   = TAP_LAST / GROUP_TAPS;
+    localparam integer LAST_STAGE   = 8 + LAST_GROUP; // stage of the correlation
     localparam [27:0] MOST_NEGATIVE = 28'h8000000;  // below every possible correlation
 
     function [4:0] bit_length;
@@ -67,26 +70,27 @@ module search_unit #(
     reg  [7:0]         template_address;
     reg  [15:0]        template_wdata;
     reg                read_pending;
-    reg  [8:0]         valid_stage;
-    reg  [8:0]         last_stage;
-    reg  [7:0]         first_stage;
-    reg  [4:0]         beyond_stage;
+    reg                searching;
+    reg                fitting;
+    reg                reflecting;
+    reg  [3:0]         beyond_stage;
     reg  [2:1]         load_stage;
     reg  [3:0]         load_index;
     reg  [3:0]         load_index_late;
-    reg  [39:0]        tap_delay;          // template taps 1 to 5 cycles after capture
     reg  signed [27:0] best;
     reg  [8:0]         candidate;
     reg  [8:0]         peak_bin;
     reg  [3:0]         peak_phase;
     reg  [4:0]         exponent;
     reg  [15:0]        reciprocal;
-    reg  [2:1]         reflect_stage;
+    reg  [3:1]         reflect_stage;
 
-    wire search_mode = state == SEARCH || state == SEARCH_DRAIN;
+    reg  [LAST_STAGE:0]      valid_stage;
+    reg  [LAST_STAGE:0]      last_stage;
+    reg  [LAST_STAGE-1:0]    first_stage;
+    reg  [8*LAST_GROUP+31:0] tap_delay;    // template taps, 1 to LAST_GROUP + 4 cycles after capture
+
     wire refine_mode = state == REFINE || state == REFINE_DRAIN;
-    wire fit_mode    = state == FIT || state == FIT_DRAIN;
-    wire reflect     = state == REFLECT;
 
     assign depth = {peak_bin, peak_phase};
 
@@ -105,14 +109,17 @@ module search_unit #(
 
     // SEQUENCE
     wire [3:0] tap           = count[3:0];
-    wire       pipeline_busy = |valid_stage[7:0];
-    wire       final_stage   = valid_stage[8] && last_stage[8];
+    wire       pipeline_busy = |valid_stage[LAST_STAGE-1:0];
+    wire       final_stage   = valid_stage[LAST_STAGE] && last_stage[LAST_STAGE];
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             state        <= IDLE;
             count        <= 10'd0;
             phase        <= 4'd0;
+            searching    <= 1'b0;
+            fitting      <= 1'b0;
+            reflecting   <= 1'b0;
             result_valid <= 1'b0;
             done         <= 1'b0;
         end else begin
@@ -120,8 +127,9 @@ module search_unit #(
             case (state)
                 IDLE: begin
                     if (start) begin
-                        state <= SEARCH;
-                        count <= 10'd1;
+                        state     <= SEARCH;
+                        count     <= 10'd1;
+                        searching <= 1'b1;
                     end
                 end
                 SEARCH: begin
@@ -131,9 +139,10 @@ module search_unit #(
                 end
                 SEARCH_DRAIN: begin
                     if (!pipeline_busy) begin
-                        state <= REFINE;
-                        count <= 10'd0;
-                        phase <= 4'd0;
+                        state     <= REFINE;
+                        count     <= 10'd0;
+                        phase     <= 4'd0;
+                        searching <= 1'b0;
                     end
                 end
                 REFINE: begin
@@ -148,8 +157,9 @@ module search_unit #(
                 end
                 REFINE_DRAIN: begin
                     if (!pipeline_busy) begin
-                        state <= FIT;
-                        count <= 10'd0;
+                        state   <= FIT;
+                        count   <= 10'd0;
+                        fitting <= 1'b1;
                     end
                 end
                 FIT: begin
@@ -159,27 +169,30 @@ module search_unit #(
                 end
                 FIT_DRAIN: begin
                     if (final_stage) begin
-                        state <= RECIPROCAL;
-                        count <= 10'd0;
+                        state   <= RECIPROCAL;
+                        count   <= 10'd0;
+                        fitting <= 1'b0;
                     end
                 end
                 RECIPROCAL: begin
                     count <= count + 10'd1;
                     if (count[1:0] == 2'd3) begin
-                        state <= REFLECT;
-                        count <= 10'd0;
+                        state      <= REFLECT;
+                        count      <= 10'd0;
+                        reflecting <= 1'b1;
                     end
                 end
                 REFLECT: begin
                     count <= count + 10'd1;
                     if (count[2:0] == 3'd7) begin
-                        state <= REFLECT_DRAIN;
-                        count <= 10'd0;
+                        state      <= REFLECT_DRAIN;
+                        count      <= 10'd0;
+                        reflecting <= 1'b0;
                     end
                 end
                 REFLECT_DRAIN: begin
                     count <= count + 10'd1;
-                    if (count[0]) begin
+                    if (count[1]) begin
                         state        <= RESULT;
                         count        <= 10'd0;
                         result_valid <= 1'b1;
@@ -259,56 +272,58 @@ module search_unit #(
 
     // STAGE FLAGS
     // Stage 0 is the cycle of the read command. Bank words reach the datapath input register in
-    // stage 4, the sample W is ready in stage 7 and the correlation in stage 8.
+    // stage 4, together with the Booth digits of their factors. The band products are formed in
+    // stage 5 and the sample W in stage 7. The last tap takes its copy of the sample LAST_GROUP
+    // cycles later and forms the correlation in LAST_STAGE.
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid_stage     <= 9'd0;
-            last_stage      <= 9'd0;
-            first_stage     <= 8'd0;
-            beyond_stage    <= 5'd0;
+            valid_stage     <= {(LAST_STAGE+1){1'b0}};
+            last_stage      <= {(LAST_STAGE+1){1'b0}};
+            first_stage     <= {LAST_STAGE{1'b0}};
+            beyond_stage    <= 4'd0;
             load_stage      <= 2'd0;
             load_index      <= 4'd0;
             load_index_late <= 4'd0;
-            tap_delay       <= 40'd0;
-            reflect_stage   <= 2'd0;
+            tap_delay       <= {(8*LAST_GROUP+32){1'b0}};
+            reflect_stage   <= 3'd0;
         end else begin
-            valid_stage     <= {valid_stage[7:0], issue};
-            last_stage      <= {last_stage[7:0], issue_last};
-            first_stage     <= {first_stage[6:0], issue_first};
-            beyond_stage    <= {beyond_stage[3:0], issue && issue_bin[9]};
-            load_stage      <= {load_stage[1], template_enable && search_mode};
+            valid_stage     <= {valid_stage[LAST_STAGE-1:0], issue};
+            last_stage      <= {last_stage[LAST_STAGE-1:0], issue_last};
+            first_stage     <= {first_stage[LAST_STAGE-2:0], issue_first};
+            beyond_stage    <= {beyond_stage[2:0], issue && issue_bin[9]};
+            load_stage      <= {load_stage[1], template_enable && searching};
             load_index      <= template_address[3:0];
             load_index_late <= load_index;
-            tap_delay       <= {tap_delay[31:0], table_rdata[7:0]};
-            reflect_stage   <= {reflect_stage[1], reflect};
+            tap_delay       <= {tap_delay[8*LAST_GROUP+23:0], table_rdata[7:0]};
+            reflect_stage   <= {reflect_stage[2:1], reflecting};
         end
     end
 
     // DATAPATH
     search_datapath #(
-        .TAPS (TAPS)
+        .TAPS       (TAPS),
+        .GROUP_TAPS (GROUP_TAPS)
     ) u_datapath (
         .clk            (gated_clk),
         .rst_n          (rst_n),
         .bank_read_data (bank_read_data),
         .weights        (weights),
         .scale          (scale),
-        .beyond         (beyond_stage[4]),
-        .fit            (fit_mode),
-        .early_tap      (tap_delay[15:8]),
-        .add_bands      (valid_stage[5] && fit_mode),
+        .beyond         (beyond_stage[3]),
+        .fit            (fitting),
+        .reflect        (reflecting),
+        .early_tap      (tap_delay[7:0]),
+        .add_bands      (valid_stage[5] && fitting),
         .late_tap       (tap_delay[31:24]),
         .tap_load       (load_stage[2]),
         .tap_index      (load_index_late),
         .tap_data       (table_rdata[7:0]),
-        .shift          (valid_stage[7] && search_mode),
-        .accumulate     (valid_stage[7] && (refine_mode || fit_mode)),
-        .clear          (first_stage[7]),
-        .coefficient    (tap_delay[39:32]),
-        .reflect        (reflect),
+        .coefficient    (tap_delay[8*LAST_GROUP+24 +: 8]),
+        .search         (searching),
+        .clear          (first_stage[LAST_STAGE-1]),
         .reciprocal     (reciprocal),
         .exponent       (exponent),
-        .store          (reflect_stage[2]),
+        .store          (reflect_stage[3]),
         .correlation    (correlation),
         .reflectance    (reflectance)
     );
@@ -317,7 +332,7 @@ module search_unit #(
     // The first correlation of a pass always wins against MOST_NEGATIVE, and a later one only
     // when strictly larger, which keeps the smallest bin or phase on ties.
     wire restart = (state == IDLE && start) || (state == REFINE && count == 10'd0 && phase == 4'd0);
-    wire compare = final_stage && (search_mode || refine_mode);
+    wire compare = final_stage && (searching || refine_mode);
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -332,7 +347,7 @@ module search_unit #(
             candidate <= candidate + 9'd1;
             if (correlation > best) begin
                 best <= correlation;
-                if (search_mode)
+                if (searching)
                     peak_bin <= candidate;
                 else
                     peak_phase <= candidate[3:0];
