@@ -77,14 +77,15 @@ $(BUILD_DIR)/place.odb: $(STAMP_DIR)/place
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log
 
 # CHECKS
-check-floorplan: $(BUILD_DIR)/place.odb
-	PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+# The checks read the placed database as it stands, and never rebuild it.
+check-floorplan:
+	PLACED_DB=$(BUILD_DIR)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the placed design with one bank turned.
 FAULT_DIR := build/flow/fault
-check-floorplan-fault: $(BUILD_DIR)/place.odb
+check-floorplan-fault:
 	@mkdir -p $(FAULT_DIR)
-	echo 'read_db $<' > $(FAULT_DIR)/turn.tcl
+	echo 'read_db $(BUILD_DIR)/place.odb' > $(FAULT_DIR)/turn.tcl
 	echo 'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] getName] eq "RM_IHPSG13_2P_512x16_c2_bm_bist"} { $$inst setPlacementStatus PLACED; $$inst setOrient R90; break } }' >> $(FAULT_DIR)/turn.tcl
 	echo 'write_db $(FAULT_DIR)/turned.odb' >> $(FAULT_DIR)/turn.tcl
 	$(OPENROAD) $(FAULT_DIR)/turn.tcl > $(FAULT_DIR)/turn.log

@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder. Slack is setup slack of ``clk_core`` at the slow corner with 5% derates and 0.25 ns uncertainty, read after a trial ``repair_design`` on the globally placed design with wires estimated from the kit's layer resistance and capacitance. Hold, overflow and DRC need a clock tree and routing, which no run has reached yet. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit of the RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - die (um)
+     - record
+   * - 1
+     - ``TAPS`` = 12, first full RTL
+     - global placement
+     - -6.488
+     - not read
+     - not run
+     - not run
+     - not run
+     - 1,718.0 x 1,145.3
+     - ``001-first-placement.rst``
+   * - 2
+     - ``TAPS`` = 10, search unit and result buffer pipelined
+     - global placement
+     - -0.419
+     - not read
+     - not run
+     - not run
+     - not run
+     - 1,712.3 x 1,141.6
+     - ``002-search-pipeline.rst``
+
+``place.png`` is the placement of run 2, drawn by ``scripts/layout_picture.py`` from ``build/ranger/place.def``.
