@@ -334,7 +334,7 @@ Each clock domain has its own reset. A reset of one domain alone affects that do
      - The register port front end returns to idle and ``reg_ack`` is 0. A transfer in flight is either performed whole, with the address and data that the host presented, or not at all. Read it back to tell which.
    * - ``rst_bus_n``
      - 25 ns (4 ``clk_bus`` cycles)
-     - Both pass-through stages are cleared, so ``pt_out`` is 0 until new words arrive.
+     - Both pass-through stages are cleared. ``pt_out`` is 0 during the reset and after the first three rising edges of ``clk_bus`` that follow the release (two in the synchronizer, one in the first stage), then follows ``pt_in`` two cycles late.
 
 The core reset is taken into ``clk_core`` by a synchronizer on both edges, so the core enters reset two cycles after ``rst_core_n`` falls and leaves it two cycles after ``rst_core_n`` rises. No register that drives a memory pin changes between clock edges, so a reset never damages a table word. The other two resets act at once and are released through a synchronizer.
 

@@ -605,7 +605,42 @@ def corners():
         narrow.beats.append(model.process(histogram, number, settings, narrow_tables, used=narrow.used).beat())
     assert any(4095 in model.process(h, n, settings, narrow_tables).reflectances for _, n, h in narrow.pixels())
     segments.append(narrow)
+
+    # fainter copies of the template move the energy's leading bit, and with it
+    # the reciprocal index and the fit's shift, over a wide range
+    settings = model.Settings(shots=200, scale=4, weights=[40] * 8)
+    energies = set()
+    for shift, number, depth in FAINT:
+        faint = Segment("faint%d" % shift, settings)
+        scene = Scene(depth, [3.0, 3.5, 4.0, 4.5, 5.0, 4.5, 4.0, 3.5], 0.0002)
+        faint.add(scene_streams(rng, scene, 200))
+        faint.close(number)
+        faint_tables = model.Tables(template=faint_template(shift))
+        for _, pixel, histogram in faint.pixels():
+            faint.beats.append(model.process(histogram, pixel, settings, faint_tables, used=faint.used).beat())
+            energies.add(faint_energy(shift, faint.beats[-1]))
+        segments.append(faint)
+    assert len(energies) == len(FAINT)
     return segments
+
+
+FAINT = ((2, 960, 120.4), (4, 961, 250.6), (6, 962, 401.9))
+
+
+def faint_template(shift):
+    words = []
+    for word in TABLES.template:
+        tap = (word & 0xFF) - (0x100 if word & 0x80 else 0)
+        words.append((tap >> shift) & 0xFF)
+    return words
+
+
+def faint_energy(shift, beat):
+    """The leading bit of the refined phase's energy, from the beat's depth."""
+    phase = (beat >> 101) & 0xF
+    words = faint_template(shift)[model.PHASES * phase:model.PHASES * phase + model.TAPS]
+    energy = sum(((word & 0xFF) - (0x100 if word & 0x80 else 0)) ** 2 for word in words)
+    return energy.bit_length()
 
 
 def narrow_template():
@@ -702,6 +737,8 @@ def main():
     write_lines("log.hex", ["%04x" % v for v in TABLES.log])
     write_lines("template.hex", ["%04x" % v for v in TABLES.template])
     write_lines("template_narrow.hex", ["%04x" % v for v in narrow_template()])
+    for shift, _, _ in FAINT:
+        write_lines("template_faint%d.hex" % shift, ["%04x" % v for v in faint_template(shift)])
     for run, builders, partial_tables in RUNS:
         segments = [segment for build in builders for segment in build()]
         for segment in segments:

@@ -84,6 +84,7 @@ wire [15:0] status_value = {13'd0, clearing, refused, stopped};
 wire [4:0]  taps_field = TAPS;
 
 reg [15:0] register_value;
+integer    weight_byte;
 
 always @(*) begin
     case (access_address)
@@ -152,9 +153,14 @@ always @(posedge clk or negedge rst_n) begin
                             ADDRESS_STATUS:  refused <= refused & ~access_data[1];
                             ADDRESS_SHOTS:   shots_value <= access_data;
                             ADDRESS_SCALE:   scale_value <= access_data[3:0];
+                            // Each weight byte is written under its own select. A write through a
+                            // variable part-select reaches the Yosys netlist as a part-select at a
+                            // negative offset, which Verilator reads as 0.
                             default: begin
-                                if (weight_hit) begin
-                                    weight_values[8*weight_index +: 8] <= access_data[7:0];
+                                for (weight_byte = 0; weight_byte < 8; weight_byte = weight_byte + 1) begin
+                                    if (weight_hit && weight_index == weight_byte) begin
+                                        weight_values[8*weight_byte +: 8] <= access_data[7:0];
+                                    end
                                 end
                             end
                         endcase
