@@ -40,6 +40,24 @@ Synthesis gave 32,351 cells at ``TAPS`` = 10 and 34,452 at 12, and ``TAPS`` was 
 
 The worst path is now a control path, from ``u_pixel_control.older_lane`` through the lane's drop select and the crossbar's ready to ``u_lane1.spare_word``. Two NAND gates of the smallest size drive 117 fF and 53 fF of wire there, with 1.09 ns slew, which the trial repair does not size for timing. The timing repair after the clock tree is expected to take it, so the RTL stays as it is. The result is within the 5% of the period (-0.42 ns) that the trial netlist was held to.
 
+Cells per unit at ``TAPS`` = 10 (``build/ranger/synth_cells.txt``, without ABC's buffers and ties; the weight-write change that followed this run does not alter the logic):
+
+::
+
+   instance                 module                  cells
+   u_bank[0..7].u_bank      band_bank                 503 each
+   u_config                 config_registers          960
+   u_crossbar               band_crossbar            2668
+   u_lane0, u_lane1         event_lane                178 each
+   u_pass_through           pass_through              144
+   u_pileup                 pileup_unit              2827
+   u_pixel_control          pixel_control             431
+   u_register_port          register_port             139
+   u_result                 result_output            1291
+   u_search                 search_unit             19412
+   three reset_sync and the top                      99
+   total                    TAPS=10                 32351
+
 Open after this run:
 
 - ``scan_en`` reaches about 3,800 SCE pins with no buffer, because the functional SDC holds it by case analysis and the repair skips such a net (``place_electrical.rpt`` shows 39 ns of slew on SCE pins). The flow needs a constraint file with ``scan_en`` left free for its own repairs.

@@ -37,4 +37,17 @@ Each row is one run of the flow from a clean build folder. Slack is setup slack 
      - 1,712.3 x 1,141.6
      - ``002-search-pipeline.rst``
 
-``place.png`` is the placement of run 2, drawn by ``scripts/layout_picture.py`` from ``build/ranger/place.def``.
+   * - 3
+     - weight writes by constant selects (commit 2a14148), a clean clone as in CI
+     - global placement
+     - +0.066
+     - not read
+     - not run
+     - not run
+     - not run
+     - 1,712.3 x 1,141.6
+     - below
+
+``place.png`` is the placement of run 3, drawn by ``scripts/layout_picture.py`` from ``build/ranger/place.def``.
+
+Run 3 is ``.ci/run`` on a fresh clone with an empty home folder, which took 11 minutes. It changed only the weight-write logic of ``config_registers`` (equal by proof), yet synthesis gave 32,552 cells against 32,351 and the placement moved: utilization 49.8%, densest region 55.6%, and ``clk_core`` +0.066 ns against -0.419 ns in run 2. The worst path is the same control path from ``u_pixel_control.older_lane`` into lane 1. We read the 0.5 ns swing as the spread of the trial repair's sizing on that path, not as a gain, so it decides nothing by itself.
