@@ -22,6 +22,7 @@ MACRO_GAP := 2
 MACRO_HALO := 3
 BANK_STRIP := 80
 TABLE_CHANNEL := 60
+EAST_CHANNEL := 60
 SIGNAL_LAYERS := Metal2-Metal5
 
 # PLACEMENT
@@ -29,16 +30,22 @@ PLACE_DENSITY := 0.56
 FUNC_SDC := sdc/ranger_func.sdc
 
 export THREADS TAPS RTL_FILES BUILD_DIR CLOCK_PERIOD
-export UTILIZATION ASPECT CORE_MARGIN CORRIDOR MACRO_GAP MACRO_HALO BANK_STRIP TABLE_CHANNEL SIGNAL_LAYERS
+export UTILIZATION ASPECT CORE_MARGIN CORRIDOR MACRO_GAP MACRO_HALO BANK_STRIP TABLE_CHANNEL EAST_CHANNEL SIGNAL_LAYERS
 export PLACE_DENSITY FUNC_SDC
 
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-fault four-state ci clean FORCE
+.PHONY: all synth floorplan pdn place resize cts grt route final gds scan-flush scan-flush-fault tm2-spacing tm2-spacing-fault check-final signoff check-floorplan check-floorplan-fault four-state ci clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb
+resize: $(BUILD_DIR)/resize.odb
+cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 
 # STAMPS
 # A stage reruns when the content of its inputs or settings changes. Each
@@ -53,13 +60,28 @@ $(STAMP_DIR)/synth: FORCE
 	$(call stamp,$(RTL_FILES) flow/setup.tcl flow/synth.tcl,TAPS=$(TAPS) CLOCK_PERIOD=$(CLOCK_PERIOD))
 
 $(STAMP_DIR)/floorplan: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,$(UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(CORRIDOR) $(MACRO_GAP) $(MACRO_HALO) $(BANK_STRIP) $(TABLE_CHANNEL) $(SIGNAL_LAYERS) THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,$(UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(CORRIDOR) $(MACRO_GAP) $(MACRO_HALO) $(BANK_STRIP) $(TABLE_CHANNEL) $(EAST_CHANNEL) $(SIGNAL_LAYERS) THREADS=$(THREADS))
 
 $(STAMP_DIR)/pdn: $(BUILD_DIR)/floorplan.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/pdn.tcl,THREADS=$(THREADS))
 
 $(STAMP_DIR)/place: $(BUILD_DIR)/pdn.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/place.tcl flow/pins.tcl flow/scan.tcl flow/report.tcl $(FUNC_SDC),$(PLACE_DENSITY) $(BANK_STRIP) THREADS=$(THREADS))
+
+$(STAMP_DIR)/resize: $(BUILD_DIR)/place.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/corners.tcl flow/resize.tcl flow/report.tcl flow/stage_report.tcl $(FUNC_SDC),THREADS=$(THREADS))
+
+$(STAMP_DIR)/cts: $(BUILD_DIR)/resize.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/report.tcl flow/stage_report.tcl $(FUNC_SDC),THREADS=$(THREADS))
+
+$(STAMP_DIR)/grt: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/corners.tcl flow/grt.tcl flow/report.tcl flow/stage_report.tcl $(FUNC_SDC),THREADS=$(THREADS))
+
+$(STAMP_DIR)/route: $(BUILD_DIR)/grt.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/route.tcl,THREADS=$(THREADS))
+
+$(STAMP_DIR)/final: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/corners.tcl flow/final.tcl flow/report.tcl flow/stage_report.tcl $(FUNC_SDC),THREADS=$(THREADS))
 
 # STAGES
 $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth
@@ -76,10 +98,32 @@ $(BUILD_DIR)/pdn.odb: $(STAMP_DIR)/pdn
 $(BUILD_DIR)/place.odb: $(STAMP_DIR)/place
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log
 
+$(BUILD_DIR)/resize.odb: $(STAMP_DIR)/resize
+	$(OPENROAD) flow/resize.tcl 2>&1 | tee $(BUILD_DIR)/resize.log
+
+$(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts.log
+
+$(BUILD_DIR)/grt.odb: $(STAMP_DIR)/grt
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD_DIR)/grt.log
+
+$(BUILD_DIR)/route.odb: $(STAMP_DIR)/route
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
+
+$(BUILD_DIR)/final.odb: $(STAMP_DIR)/final
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/final.log
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD_DIR)/final.def $@ 2>&1 | tee $(BUILD_DIR)/gds.log
+
 # CHECKS
 # The checks read the placed database as it stands, and never rebuild it.
 check-floorplan:
 	PLACED_DB=$(BUILD_DIR)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The same checks on the routed database, where density is only reported.
+check-final:
+	CHECK_STAGE=final PLACED_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the placed design with one bank turned.
 FAULT_DIR := build/flow/fault
@@ -95,6 +139,23 @@ check-floorplan-fault:
 four-state:
 	bash scripts/four_state_reset.sh
 
+# A pattern shifted through every scan chain of the final netlist, and the
+# same run failing on a copy with one chain a flop short.
+scan-flush:
+	bash scripts/scan_flush.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.rpt
+
+scan-flush-fault:
+	bash scripts/scan_flush_fault.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.rpt
+
+# The TopMetal2 wide-metal rule on the streamed layout, and the check failing
+# on a case that breaks it.
+tm2-spacing:
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(BUILD_DIR)/final.gds ranger
+
+tm2-spacing-fault:
+	! $(PYTHON_EXE) scripts/tm2_spacing.py tests/cases/tm2_spacing_bad.gds
+	$(PYTHON_EXE) scripts/tm2_spacing.py tests/cases/tm2_spacing_good.gds
+
 # CONTINUOUS INTEGRATION
 # The bench with its mutants on the RTL, the flow through global placement,
 # the floorplan and scan checks, the constraints on the placed design and the
@@ -105,6 +166,17 @@ ci:
 	$(MAKE) check-floorplan
 	signoff run signoff/ranger.toml --early $(BUILD_DIR)/place.odb -j $(THREADS) --out build/signoff/ci-early
 	$(MAKE) four-state
+
+# SIGN-OFF
+# The layout from a clean checkout, the project's own checks on it, and the
+# sign-off command over the whole design.
+signoff:
+	$(MAKE) gds
+	$(MAKE) check-final
+	$(MAKE) scan-flush
+	$(MAKE) four-state
+	$(MAKE) tm2-spacing
+	signoff run signoff/ranger.toml -j $(THREADS) --out build/signoff/ranger
 
 clean:
 	rm -rf $(BUILD_DIR) $(STAMP_DIR)

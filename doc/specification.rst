@@ -267,9 +267,9 @@ The outline is a rectangle of 1.5:1, long side east-west, set from the first syn
 - Each bank's logic lies in a strip about 80 um deep along its macro's pin edge.
 - The spine between the strips holds the shared logic from west to east: lanes, test ports and crossbar at the west edge, the pile-up unit with its two tables west of centre, the search unit and the template table across the centre where the eight read buses meet, and the result output at the east edge. No region of the spine exceeds 60% at global placement.
 - The corridors carry the pass-through bus straight from the south edge to the north edge on Metal2 and Metal4. The first stage sits at the spine's south side and the second at its north side, so each stage-to-stage path gets a full 6.25 ns cycle. The register-port pins sit beside the bus pins in the north corridor, with the ``clk_reg`` logic just inside it.
-- If the first synthesis gives a core narrower than 1,700 um (four macros, two 2 um gaps, the corridor and a 3 um halo at each end), a row can't hold four macros and a corridor. Rows then hold a pair at the west edge, the corridor and a single bank, and banks 3 and 7 move into the spine's east end, one bank strip in from the rows.
+- If the first synthesis gives a core narrower than 1,700 um (four macros, two 2 um gaps, the corridor and a 3 um halo at each end), a row can't hold four macros and a corridor. Rows then hold a pair at the west edge, the corridor and a single bank, and banks 3 and 7 move into the spine's east end, one bank strip in from the rows and 60 um in from the east edge.
 
-The first synthesis gave 525,316 um2 of standard cells with scan flops at ``TAPS`` = 12 and 827,000 um2 of macros, so the core is (525,316 / 0.5 + 826,599) = 1.88 mm2. At 1.5:1 with a 15 um margin that is a die of 1,718.0 x 1,145.3 um and a core of 1,687.2 x 1,115.1 um, narrower than a row of four. We use the three-bank rows. The latency is unchanged, since every bank keeps its own register stages and the read buses keep their one transfer register. The read buses of banks 3 and 7 get shorter, because those banks now sit beside the search unit, and the longest read bus runs from bank 0 at the west edge to the search unit east of the corridor, about 1,000 um. The pile-up tables stand west of centre, and the template table stands beside the corridor at mid-height, because a table across the centre would block the pass-through bus. The outline is set again from the synthesis at the chosen ``TAPS`` and frozen at RTL freeze.
+The first synthesis gave 525,316 um2 of standard cells with scan flops at ``TAPS`` = 12 and 827,000 um2 of macros, so the core is (525,316 / 0.5 + 826,599) = 1.88 mm2. At 1.5:1 with a 15 um margin that is a die of 1,718.0 x 1,145.3 um and a core of 1,687.2 x 1,115.1 um, narrower than a row of four. We use the three-bank rows. The latency is unchanged, since every bank keeps its own register stages and the read buses keep their one transfer register. The read buses of banks 3 and 7 get shorter, because those banks now sit beside the search unit, and the longest read bus runs from bank 0 at the west edge to the search unit east of the corridor, about 1,000 um. The pile-up tables stand west of centre, and the template table stands beside the corridor at mid-height, because a table across the centre would block the pass-through bus. Banks 3 and 7 keep a 60 um channel to the east edge. Flush with the edge, they closed off the corners beside them, which then opened only through the 80 um bank strips, and global routing of run 4 overflowed there (see the run records). The outline is set again from the synthesis at the chosen ``TAPS`` and frozen at RTL freeze.
 
 .. list-table:: Pins per edge
    :header-rows: 1

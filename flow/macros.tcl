@@ -10,6 +10,7 @@ set corridor [expr {round($::env(CORRIDOR) * $dbu)}]
 set gap [expr {round($::env(MACRO_GAP) * $dbu)}]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set channel [expr {round($::env(TABLE_CHANNEL) * $dbu)}]
+set east_channel [expr {round($::env(EAST_CHANNEL) * $dbu)}]
 
 proc instances_of {master_name} {
   set found {}
@@ -63,7 +64,9 @@ if {$core_x1 - $core_x0 >= $row_of_four} {
     place [dict get $banks $north_bank] $column $north R0
     place [dict get $banks $south_bank] $column $core_y0 MX
   }
-  set east [expr {$core_x1 - $bank_width}]
+  # Banks 3 and 7 stand a channel in from the east edge, so that the
+  # corners beside them are no dead ends for routing.
+  set east [expr {(($core_x1 - $east_channel - $bank_width) / 5) * 5}]
   set upper [expr {$north - $strip - $bank_height}]
   set lower [expr {$core_y0 + $bank_height + $strip}]
   if {$upper - $lower < $bank_height + 2 * $halo} {
@@ -114,3 +117,4 @@ foreach pair {{0 1} {2 3} {4 5} {6 7}} {
   if {[$west yMin] != [$east yMin]} continue
   create_blockage -region [list [um [$west xMax]] [um [$west yMin]] [um [$east xMin]] [um [$west yMax]]]
 }
+

@@ -155,6 +155,10 @@ foreach segments $order {
     set driver [[lindex [$tied getITerms] 0] getInst]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $tied
+  } elseif {$tied ne "NULL" && [$tied getName] eq [$output getName]} {
+    # Synthesis named the shared tie net after the port. Left so, the netlist
+    # writer would join the port to the tie again.
+    $tied rename "scan_tie_$chain"
   }
   puts $report [format "chain %d: %d flops, %d lockup latches, ends at %s" $chain $count \
     [expr {[llength [lsearch -all -not $segments {}]] - 1}] [[lindex $segments end end 0] getName]]

@@ -58,8 +58,11 @@ if {abs($ratio - 1.5) > 0.005} {
   fail [format "die is %.2f x %.2f um, a ratio of %.3f, not 1.5 with the long side east-west" \
     [um [$die dx]] [um [$die dy]] $ratio]
 }
+# The plan's utilization is that of the scan netlist at placement. The tree,
+# repair and antenna cells add to it, so later it is only reported.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
 set used [utilization $block]
-if {abs($used - 50.0) > 3.0} {
+if {$stage eq "place" && abs($used - 50.0) > 3.0} {
   fail [format "utilization is %.1f%%, outside 50 +- 3%%" $used]
 }
 
@@ -98,7 +101,8 @@ proc covered {x0 y0 x1 y1} {
 }
 
 # The rows hold four banks each where the core takes them, three otherwise
-# with banks 3 and 7 at the east end of the spine.
+# with banks 3 and 7 at the east end of the spine, a channel in from the
+# east edge.
 set bank_master [[ord::get_db] findMaster RM_IHPSG13_2P_512x16_c2_bm_bist]
 set row_of_four [expr {4 * [$bank_master getWidth] + 2 * $dbu * [setting MACRO_GAP] + $dbu * [setting CORRIDOR] + 2 * $dbu * [setting MACRO_HALO]}]
 if {[$core dx] >= $row_of_four} {
@@ -108,8 +112,10 @@ if {[$core dx] >= $row_of_four} {
   foreach number {3 7} {
     if {![dict exists $banks $number]} continue
     set box [[dict get $banks $number] getBBox]
-    if {[$box xMax] != [$core xMax] || [$box yMax] >= [$core yMax] || [$box yMin] <= [$core yMin]} {
-      fail "bank $number is not at the east end of the spine"
+    set channel [expr {[$core xMax] - [$box xMax]}]
+    if {$channel < $dbu * [setting EAST_CHANNEL] || $channel > $dbu * ([setting EAST_CHANNEL] + 5) \
+        || [$box yMax] >= [$core yMax] || [$box yMin] <= [$core yMin]} {
+      fail [format "bank %d is not at the east end of the spine, %.1f um in from the east edge" $number [um $channel]]
     }
   }
 }
@@ -225,11 +231,13 @@ foreach inst [$block getInsts] {
 if {$unplaced} {
   fail "$unplaced instances are not placed"
 }
+# The density limit also holds for global placement alone.
 dict for {region density} [region_densities $block 200 [setting BANK_STRIP]] {
-  if {$density >= 60.0} {
+  if {$stage eq "place" && $density >= 60.0} {
     fail [format "%s is at %.1f%% density, not under 60%%" $region $density]
   }
 }
+puts [format "utilization %.1f%%" [utilization $block]]
 
 # SUPPLIES
 set floating 0
@@ -251,7 +259,33 @@ if {$floating > 5} {
 
 # SCAN CHAINS
 # Each chain is traced from its scan input through the flops' SCD pins and
-# the lockup latches to its scan output.
+# the lockup latches to its scan output. Port, repair and hold buffers may
+# stand between two links.
+proc next_link {net output depth} {
+  if {[$output getNet] eq $net} {
+    return [list port $net]
+  }
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dll* $master])} {
+      return [list $pin [[[$iterm getInst] findITerm Q] getNet]]
+    }
+  }
+  if {$depth > 0} {
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|dlygate|dlyb)} $master]} {
+        set found [next_link [[[$iterm getInst] findITerm X] getNet] $output [expr {$depth - 1}]]
+        if {[llength $found]} {
+          return $found
+        }
+      }
+    }
+  }
+  return {}
+}
+
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set input [$block findBTerm "scan_in\[$chain\]"]
@@ -262,26 +296,21 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   set net [$input getNet]
   set length 0
+  set reached 0
   set visited {}
   while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
     dict set visited [$net getName] 1
-    if {[$output getNet] eq $net} break
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set master [[$iterm getInst] getMaster]
-      if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dll* [$master getName]])} {
-        set out [[$iterm getInst] findITerm Q]
-        set next [$out getNet]
-        if {$pin eq "SCD"} {
-          incr length
-        }
-        break
-      }
+    lassign [next_link $net $output 8] kind net
+    if {$kind eq "port"} {
+      set reached 1
+      break
+    } elseif {$kind eq "SCD"} {
+      incr length
+    } elseif {$kind eq ""} {
+      break
     }
-    set net $next
   }
-  if {$net eq "NULL" || [$output getNet] ne $net} {
+  if {!$reached} {
     fail "scan chain $chain does not reach scan_out\[$chain\]"
   }
   lappend lengths $length

@@ -18,8 +18,16 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # TEST CONTROLS
-set_case_analysis 0 [get_ports test_mode] ;# gates follow their enables, synchronizers drive the resets
-set_case_analysis 0 [get_ports scan_en]   ;# scan flops take D
+# The flow leaves both controls free, so that repair buffers the scan enable and fixes hold
+# on the shift paths as well.
+if {![info exists ::test_controls_free] || !$::test_controls_free} {
+  set_case_analysis 0 [get_ports test_mode] ;# gates follow their enables, synchronizers drive the resets
+  set_case_analysis 0 [get_ports scan_en]   ;# scan flops take D
+} else {
+  # The enable changes only in shift mode, where the clocks run at 20 MHz, so its tree is
+  # held to a shift cycle less the port budget and not to a core cycle.
+  set_max_delay 40.0 -from [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

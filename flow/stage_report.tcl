@@ -1,0 +1,51 @@
+# TIMING SUMMARY
+# Worst setup and hold slack of each clock at each corner, with the
+# electrical misses, for the stage's summary file.
+proc timing_summary {path} {
+  set handle [open $path w]
+  set groups [concat [lmap clock [all_clocks] {get_name $clock}] {{path delay}}]
+  foreach corner {slow fast} {
+    foreach group $groups {
+      foreach {check kind} {max setup min hold} {
+        set paths [find_timing_paths -path_group $group -path_delay $check -corner $corner -group_path_count 1]
+        if {[llength $paths]} {
+          puts $handle [format "%-4s %-5s %-10s %8.3f ns" $corner $kind $group [get_property [lindex $paths 0] slack]]
+        }
+      }
+    }
+  }
+  puts $handle [format "setup tns %.3f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $handle [format "hold tns %.3f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  puts $handle [format "setup violators %d" [sta::endpoint_violation_count max]]
+  puts $handle [format "hold violators %d" [sta::endpoint_violation_count min]]
+  puts $handle [format "slew violators %d" [sta::max_slew_violation_count]]
+  puts $handle [format "capacitance violators %d" [sta::max_capacitance_violation_count]]
+  puts $handle [format "fanout violators %d" [sta::max_fanout_violation_count]]
+  close $handle
+  puts [exec cat $path]
+}
+
+# PATH REPORTS
+proc timing_paths {path} {
+  file delete $path
+  foreach clock [all_clocks] {
+    report_checks -path_delay max -path_group [get_name $clock] -group_path_count 3 \
+      -corner slow -fields {slew cap fanout} -digits 3 >> $path
+    report_checks -path_delay min -path_group [get_name $clock] -group_path_count 3 \
+      -corner fast -fields {slew cap fanout} -digits 3 >> $path
+  }
+  report_checks -path_delay max -path_group {path delay} -group_path_count 3 -corner slow -digits 3 >> $path
+}
+
+# CELL COUNT
+# Standard cells that carry logic: fill, taps and decaps are left out.
+proc logic_cell_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match *decap* [$master getName]] \
+        || [string match *antenna* [$master getName]]} continue
+    incr count
+  }
+  return $count
+}
