@@ -33,7 +33,7 @@ export THREADS TAPS RTL_FILES BUILD_DIR CLOCK_PERIOD
 export UTILIZATION ASPECT CORE_MARGIN CORRIDOR MACRO_GAP MACRO_HALO BANK_STRIP TABLE_CHANNEL EAST_CHANNEL SIGNAL_LAYERS
 export PLACE_DENSITY FUNC_SDC
 
-.PHONY: all synth floorplan pdn place resize cts grt route final gds scan-flush scan-flush-fault tm2-spacing tm2-spacing-fault check-final signoff check-floorplan check-floorplan-fault four-state ci clean FORCE
+.PHONY: all synth floorplan pdn place resize cts grt route final gds scan-flush scan-flush-fault tm2-spacing tm2-spacing-fault check-final place-netlist signoff check-floorplan check-floorplan-fault four-state ci clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth.v
@@ -161,11 +161,18 @@ tm2-spacing-fault:
 # the floorplan and scan checks, the constraints on the placed design and the
 # four-state reset check.
 ci:
-	signoff run signoff/ranger.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
+	signoff run signoff/ranger.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	signoff run signoff/ranger.toml --early $(BUILD_DIR)/place.odb -j $(THREADS) --out build/signoff/ci-early
 	$(MAKE) four-state
+	$(MAKE) place-netlist
+	SCAN_FLUSH_DIR=build/scan_flush/place bash scripts/scan_flush.sh $(BUILD_DIR)/place.v $(BUILD_DIR)/scan_chains.rpt
+	$(MAKE) tm2-spacing-fault
+
+# The placed netlist, for the scan flush before routing.
+place-netlist:
+	NETLIST_DB=$(BUILD_DIR)/place.odb NETLIST_OUT=$(BUILD_DIR)/place.v $(OPENROAD) scripts/write_netlist.tcl
 
 # SIGN-OFF
 # The layout from a clean checkout, the project's own checks on it, and the

@@ -57,7 +57,8 @@
       "+test=domain_resets",
       "+test=reset_minimum",
       "+test=registers",
-      "+test=pass_through"
+      "+test=pass_through",
+      "+test=fit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,7 @@
 # TIMING SUMMARY
-# Worst setup and hold slack of each clock at each corner, with the
-# electrical misses, for the stage's summary file.
+# Worst setup and hold slack of each clock at each corner, with the slew and
+# capacitance misses, for the stage's summary file. The fanout count is left
+# out because it crashes OpenROAD once diodes have been added by odb.
 proc timing_summary {path} {
   set handle [open $path w]
   set groups [concat [lmap clock [all_clocks] {get_name $clock}] {{path delay}}]
@@ -20,7 +21,6 @@ proc timing_summary {path} {
   puts $handle [format "hold violators %d" [sta::endpoint_violation_count min]]
   puts $handle [format "slew violators %d" [sta::max_slew_violation_count]]
   puts $handle [format "capacitance violators %d" [sta::max_capacitance_violation_count]]
-  puts $handle [format "fanout violators %d" [sta::max_fanout_violation_count]]
   close $handle
   puts [exec cat $path]
 }

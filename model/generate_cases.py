@@ -477,6 +477,37 @@ def realign():
     return [segment]
 
 
+def halt():
+    """Unequal closes whose drop is cut short by clearing RUN, once per attempt."""
+    rng = random.Random(5101)
+    settings = model.Settings(shots=50, scale=2, weights=[30, 50, 70, 90, 90, 70, 50, 30])
+    segment = Segment("halt", settings)
+
+    def body(depth):
+        scene = Scene(depth, [0.8, 1.0, 1.2, 1.0, 0.8, 1.0, 0.9, 0.7], 0.0008)
+        return scene_streams(rng, scene, 50, split="shots")
+
+    # lane 1 loses the close of number, so lane 0 is the older one and drops through number + 1
+    for attempt in range(HALT_ATTEMPTS):
+        number = 100 + 4 * attempt
+        segment.add(body(80.0 + 30.0 * attempt))
+        segment.lanes[0].close(number)
+        segment.lanes[1].close(number + 1)
+        dropped = body(300.0)
+        segment.lanes[0].extend(dropped[0])
+        segment.lanes[0].extend(dropped[1])
+        segment.lanes[0].close(number + 1)
+        segment.add(body(120.0 + 30.0 * attempt))
+        segment.close(number + 2)
+
+    segment.expect()
+    assert segment.discards == HALT_ATTEMPTS and len(segment.beats) == HALT_ATTEMPTS
+    return [segment]
+
+
+HALT_ATTEMPTS = 10
+
+
 # QUEUES AND FAIRNESS
 
 def fairness():
@@ -507,6 +538,7 @@ def fairness():
     # 602: short same-band bursts between stretches of different bands
     settings = model.Settings(shots=200, scale=2, weights=[90, 100, 110, 120, 110, 100, 90, 80])
     bursts = Segment("bursts", settings)
+
     scene = Scene(140.6, [0.6, 0.8, 0.9, 1.0, 0.9, 0.8, 0.7, 0.6], 0.0003)
     lanes = scene_streams(rng, scene, 200)
     for start in range(0, min(len(lanes[0].entries), len(lanes[1].entries)) - 40, 60):
@@ -514,10 +546,26 @@ def fairness():
         for lane in (0, 1):
             for k in range(6):
                 lanes[lane].entries.insert(start + k, (KIND_WORD, 1, model.photon_word(band, 130 + 3 * k + lane)))
+
     bursts.add(lanes)
     bursts.close(602)
     bursts.expect()
-    return [segment, bursts]
+
+    # 610 to 617: a contest series at each queue. Lane 1 offers one band without a break
+    # while lane 0 comes back to it after pauses of one to seven cycles, so that the
+    # contests restart after both odd and even numbers of cycles without one.
+    contests = Segment("contests", settings)
+    for band in range(model.BANDS):
+        contests.lanes[1].idle(2)
+        for k in range(64):
+            contests.lanes[1].photon(band, 200 + k % 32)
+        for pause in range(1, 8):
+            contests.lanes[0].photon(band, 240 + 2 * pause)
+            contests.lanes[0].photon(band, 241 + 2 * pause)
+            contests.lanes[0].idle(pause)
+        contests.close(610 + band)
+    contests.expect()
+    return [segment, bursts, contests]
 
 
 # CORNER CASES
@@ -655,6 +703,91 @@ def narrow_template():
     return words
 
 
+# REFLECTANCE FIT
+
+def energy_taps(lead):
+    """Phase 0 taps of the pulse, scaled so that the template energy has its leading bit at lead."""
+    shape = [model.pulse_shape(t - model.pulse_centre()) for t in range(model.TAPS)]
+    fits = []
+    gain = 0.3
+    while gain < 3000.0:
+        taps = [min(127, int(math.floor(gain * x + 0.5))) for x in shape]
+        energy = sum(tap * tap for tap in taps)
+        if energy and model.lead(energy) == lead:
+            fits.append(taps)
+        gain *= 1.01
+    return fits[len(fits) // 2]
+
+
+def energy_template(taps):
+    """Phase 0 holds taps and every other phase -1, so the refinement keeps phase 0 when it correlates."""
+    words = []
+    for phase in range(model.PHASES):
+        for t in range(model.TAPS):
+            words.append(((taps[t] if phase == 0 else -1) & 0xFF, model.PHASES * phase + t))
+    return words
+
+
+def moved_lead(corrected, taps, peak, step):
+    """Reflectances with the energy's leading bit taken one place off, as a wrong fit would."""
+    energy = sum(tap * tap for tap in taps)
+    e = model.lead(energy) + step
+    values = []
+    for band in range(model.BANDS):
+        numerator = model.correlate(taps, corrected[band], peak)
+        if numerator <= 0:
+            values.append(0)
+            continue
+        mantissa = ((energy << (15 - e)) if e <= 15 else (energy >> (e - 15))) & 0xFFFF
+        values.append(min(4095, (numerator * TABLES.reciprocal[(mantissa >> 6) & 0x1FF]) >> (13 + e)))
+    return values
+
+
+def fit_energies():
+    """One pixel for each leading bit of the template energy, then one that correlates below zero."""
+    rng = random.Random(7301)
+    settings = model.Settings(shots=200, scale=4, weights=[40] * 8)
+    segment = Segment("energy", settings)
+    amplitudes = [0.2, 0.4, 0.8, 1.5, 3.0, 5.0, 8.0, 12.0]
+    templates = []
+    for lead in range(ENERGY_LEADS):
+        scene = Scene(60.0 + 23.7 * lead, amplitudes, 0.0002)
+        segment.add(scene_streams(rng, scene, 200))
+        segment.close(500 + lead)
+        templates.append(energy_taps(lead))
+
+    # a photon in every tenth bin up to 511 puts one under every window of all-negative taps
+    for time_bin in range(511, -1, -10):
+        segment.lanes[0].photon(0, time_bin)
+    segment.close(530)
+    templates.append([-1] * model.TAPS)
+
+    lines = []
+    for (_, number, histogram), taps in zip(segment.pixels(), templates):
+        words = [0] * 256
+        for word, address in energy_template(taps):
+            words[address] = word
+            lines.append("%08x" % (((0x1400 + address) << 16) | word))
+        tables = model.Tables(template=words)
+        result = model.process(histogram, number, settings, tables, used=segment.used)
+        segment.beats.append(result.beat())
+        if number == 530:
+            assert result.peak_value < 0 and result.strength == 0 and not any(result.reflectances)
+            continue
+        energy = sum(tap * tap for tap in taps)
+        assert result.phase == 0 and model.lead(energy) == number - 500
+        corrected = model.pile_up(histogram, settings.shots, tables)
+        for step in (-1, 1):
+            if model.lead(energy) + step >= 0:
+                assert moved_lead(corrected, taps, result.peak_bin, step) != result.reflectances, (number, step)
+    write_lines("energy_template.hex", lines)
+    return [segment]
+
+
+# Energies reach 10 x 128^2, so the leading bit is at most 17.
+ENERGY_LEADS = 18
+
+
 # RESETS AND REGISTERS
 
 def domain():
@@ -696,7 +829,7 @@ def minimum():
     return [segment]
 
 
-def write_table_words(run, segments):
+def write_table_words(run, segments, template=True):
     """The table words that decide a run's results, as {address, data} per line."""
     used = set()
     for segment in segments:
@@ -707,7 +840,7 @@ def write_table_words(run, segments):
             words.append((0x1000 + index, TABLES.reciprocal[index]))
         else:
             words.append((0x1200 + index, TABLES.log[index]))
-    for phase in range(model.PHASES):
+    for phase in range(model.PHASES if template else 0):
         for t in range(model.TAPS):
             address = model.PHASES * phase + t
             words.append((0x1400 + address, TABLES.template[address]))
@@ -719,13 +852,17 @@ def write_table_words(run, segments):
 RUNS = [
     ("workload", [workload], True),
     ("core_reset", [core_reset], True),
-    ("closes", [stagger, realign], True),
+    ("closes", [stagger, realign, halt], True),
     ("fairness", [fairness], True),
     ("corners", [corners], True),
     ("domain_resets", [domain], True),
     ("registers", [registers], False),
     ("reset_minimum", [minimum], False),
+    ("fit", [fit_energies], True),
 ]
+
+# Runs that write their own template per pixel.
+OWN_TEMPLATE = ["fit"]
 
 
 def main():
@@ -744,7 +881,7 @@ def main():
         for segment in segments:
             segment.write()
         if partial_tables:
-            write_table_words(run, segments)
+            write_table_words(run, segments, template=run not in OWN_TEMPLATE)
 
 
 if __name__ == "__main__":
