@@ -33,7 +33,7 @@ export THREADS TAPS RTL_FILES BUILD_DIR CLOCK_PERIOD
 export UTILIZATION ASPECT CORE_MARGIN CORRIDOR MACRO_GAP MACRO_HALO BANK_STRIP TABLE_CHANNEL EAST_CHANNEL SIGNAL_LAYERS
 export PLACE_DENSITY FUNC_SDC
 
-.PHONY: all synth floorplan pdn place resize cts grt route final gds scan-flush scan-flush-fault tm2-spacing tm2-spacing-fault check-final place-netlist signoff check-floorplan check-floorplan-fault four-state ci clean FORCE
+.PHONY: all synth floorplan pdn place resize cts grt route eco final gds scan-flush scan-flush-fault tm2-spacing tm2-spacing-fault check-final place-netlist signoff check-floorplan check-floorplan-fault four-state ci clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth.v
@@ -44,6 +44,7 @@ resize: $(BUILD_DIR)/resize.odb
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -80,7 +81,10 @@ $(STAMP_DIR)/grt: $(BUILD_DIR)/cts.odb FORCE
 $(STAMP_DIR)/route: $(BUILD_DIR)/grt.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/route.tcl,THREADS=$(THREADS))
 
-$(STAMP_DIR)/final: $(BUILD_DIR)/route.odb FORCE
+$(STAMP_DIR)/eco: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,$< $(BUILD_DIR)/route_drc.rpt flow/setup.tcl flow/eco.tcl,THREADS=$(THREADS))
+
+$(STAMP_DIR)/final: $(BUILD_DIR)/eco.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/corners.tcl flow/final.tcl flow/report.tcl flow/stage_report.tcl $(FUNC_SDC),THREADS=$(THREADS))
 
 # STAGES
@@ -109,6 +113,9 @@ $(BUILD_DIR)/grt.odb: $(STAMP_DIR)/grt
 
 $(BUILD_DIR)/route.odb: $(STAMP_DIR)/route
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
+
+$(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
 
 $(BUILD_DIR)/final.odb: $(STAMP_DIR)/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/final.log

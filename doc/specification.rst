@@ -271,6 +271,8 @@ The outline is a rectangle of 1.5:1, long side east-west, set from the first syn
 
 The first synthesis gave 525,316 um2 of standard cells with scan flops at ``TAPS`` = 12 and 827,000 um2 of macros, so the core is (525,316 / 0.5 + 826,599) = 1.88 mm2. At 1.5:1 with a 15 um margin that is a die of 1,718.0 x 1,145.3 um and a core of 1,687.2 x 1,115.1 um, narrower than a row of four. We use the three-bank rows. The latency is unchanged, since every bank keeps its own register stages and the read buses keep their one transfer register. The read buses of banks 3 and 7 get shorter, because those banks now sit beside the search unit, and the longest read bus runs from bank 0 at the west edge to the search unit east of the corridor, about 1,000 um. The pile-up tables stand west of centre, and the template table stands beside the corridor at mid-height, because a table across the centre would block the pass-through bus. Banks 3 and 7 keep a 60 um channel to the east edge. Flush with the edge, they closed off the corners beside them, which then opened only through the 80 um bank strips, and global routing of run 4 overflowed there (see the run records). The outline is set again from the synthesis at the chosen ``TAPS`` and frozen at RTL freeze.
 
+The RTL is frozen at ``TAPS`` = 10, and the outline with it. Synthesis of the frozen RTL gives 32,552 cells (no buffers or ties), 518,746 um2 of standard cells with scan flops and 826,599 um2 of macros. At 50% utilization and 1.5:1 with a 15 um margin, the die is 1,712.34 x 1,141.56 um (1.955 mm2) and the core 1,681.44 x 1,111.32 um. Utilization at global placement is 49.8%.
+
 .. list-table:: Pins per edge
    :header-rows: 1
 

@@ -93,6 +93,33 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
 
+# MACRO INPUT SLEW
+# The macros' inputs allow 0.6 ns, and repair judges the driver but not the
+# far end of its wire. Where a pin comes within 10% of the limit, a buffer
+# is placed in front of it.
+estimate_parasitics -global_routing
+set buffered 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+    set pin [get_pins "[string map {\\ ""} [$macro getName]]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] < 0.54} continue
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 8 * $dbu : [$box yMax] + 8 * $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name "macro_slew_$buffered" -net_name "macro_slew_net_$buffered"
+    incr buffered
+  }
+}
+puts "macro inputs buffered $buffered"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/grt_congestion_slew.rpt
+
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 10
 check_antennas -report_file $out/grt_antenna.rpt
@@ -113,5 +140,6 @@ set handle [open $summary a]
 puts $handle [format "utilization %.1f%%" [utilization $block]]
 puts $handle [format "cells %d" [logic_cell_count $block]]
 puts $handle "macro antennas $antenna_count"
+puts $handle "macro inputs buffered $buffered"
 close $handle
 timing_paths $out/grt_timing.rpt

@@ -5,8 +5,10 @@ set_thread_count $::env(THREADS)
 read_db $out/grt.odb
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-  -output_drc $out/route_drc.rpt -verbose 1
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# The router stops after 16 passes. A few markers that it could not clear by
+# then are left to the ECO stage, which reroutes their nets alone.
+detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 16 -verbose 1
 
 check_antennas -report_file $out/route_antenna.rpt
 write_db $out/route.odb
