@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build folder. Slack is setup slack of ``clk_core`` at the slow corner with 5% derates and 0.25 ns uncertainty, read after a trial ``repair_design`` on the globally placed design with wires estimated from the kit's layer resistance and capacitance. Hold, overflow and DRC need a clock tree and routing, which no run has reached yet. Area is the die.
+Each row is one run of the flow. Slack is setup slack of ``clk_core`` at the slow corner with 5% derates and 0.25 ns uncertainty. Runs 1 to 3 read it after a trial ``repair_design`` on the globally placed design, run 4 after the clock tree, and run 5 from the sign-off command on the extracted layout. Area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,27 @@ Each row is one run of the flow from a clean build folder. Slack is setup slack 
      - not run
      - 1,712.3 x 1,141.6
      - below
+   * - 4
+     - as run 3 (commit 3f11784 for the flow)
+     - global route, stopped
+     - +0.117 (after the tree)
+     - 0
+     - +0.070 (fast)
+     - 2,095
+     - not run
+     - 1,712.3 x 1,141.6
+     - ``004-east-corners.rst``
+   * - 5
+     - RTL frozen, as run 3 (flow of commit 118d7ef)
+     - GDS and a whole sign-off run
+     - -6.839
+     - -411.7
+     - +0.065 in ``func``; -1.185 in ``shift``, met after the shift SDC fix
+     - 0
+     - clean
+     - 1,712.3 x 1,141.6
+     - ``005-first-layout.rst``
 
-``place.png`` is the placement of run 3, drawn by ``scripts/layout_picture.py`` from ``build/ranger/place.def``.
+``place.png`` is the placement of run 3, drawn by ``scripts/layout_picture.py`` from ``build/ranger/place.def``, and ``layout.png`` the routed layout of run 5, drawn from ``build/ranger/final.def``.
 
 Run 3 is ``.ci/run`` on a fresh clone with an empty home folder, which took 11 minutes. It changed only the weight-write logic of ``config_registers`` (equal by proof), yet synthesis gave 32,552 cells against 32,351 and the placement moved: utilization 49.8%, densest region 55.6%, and ``clk_core`` +0.066 ns against -0.419 ns in run 2. The worst path is the same control path from ``u_pixel_control.older_lane`` into lane 1. We read the 0.5 ns swing as the spread of the trial repair's sizing on that path, not as a gain, so it decides nothing by itself.

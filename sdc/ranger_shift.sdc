@@ -66,3 +66,8 @@ set reset_ports [get_ports {rst_core_n rst_bus_n rst_reg_n}]
 # and have no hold check, as in functional mode.
 set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports ;# no hold check on an asynchronous path
+
+# REGISTER PORT TO CORE
+# The captures of the register port's asynchronous crossing take SCD while shifting, so
+# their D pins carry nothing, and the late core tree would fail their hold checks.
+set_false_path -hold -to [get_pins {u_config.access_*/D u_config.u_request_sync.first_stage*/D}] ;# D is idle in shift
