@@ -85,10 +85,10 @@ $(STAMP_DIR)/route: $(BUILD_DIR)/grt.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/routing_layers.tcl flow/route.tcl,THREADS=$(THREADS))
 
 $(STAMP_DIR)/eco: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$< $(BUILD_DIR)/route_drc.rpt flow/setup.tcl flow/corners.tcl flow/layer_rc.tcl flow/routing_layers.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC),THREADS=$(THREADS))
+	$(call stamp,$< $(BUILD_DIR)/route_drc.rpt flow/setup.tcl flow/corners.tcl flow/layer_rc.tcl flow/routing_layers.tcl flow/extract.tcl flow/markers.tcl flow/eco.tcl $(FUNC_SDC),THREADS=$(THREADS))
 
 $(STAMP_DIR)/clockfix: $(BUILD_DIR)/eco.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/routing_layers.tcl flow/extract.tcl flow/clockfix.tcl $(FUNC_SDC),THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/routing_layers.tcl flow/extract.tcl flow/markers.tcl flow/clockfix.tcl $(FUNC_SDC),THREADS=$(THREADS))
 
 $(STAMP_DIR)/final: $(BUILD_DIR)/clockfix.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/corners.tcl flow/final.tcl flow/report.tcl flow/stage_report.tcl $(FUNC_SDC),THREADS=$(THREADS))
@@ -121,7 +121,7 @@ $(BUILD_DIR)/route.odb: $(STAMP_DIR)/route
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
 
 $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
+	ECO_RESUME=$(ECO_RESUME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
 
 # A router stop at its connectivity check (DRT-0206) on nets that the stage
 # did not touch runs the stage once more with those nets routed again.

@@ -6,6 +6,10 @@ read_db $out/eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] routing_layers.tcl]
+source [file join [file dirname [info script]] markers.tcl]
+# The router report is this stage's own: one left by an earlier run would
+# name nets of another database.
+file delete $out/clockfix_drc.rpt
 
 # CLOCK PIN SLEW
 # The specification allows 150 ps of slew at a register's clock pin at the
@@ -276,6 +280,9 @@ while {[check_antennas] && $passes < 3} {
   incr passes
 }
 puts "antenna repair passes $passes"
+if {[file exists $out/clockfix_drc.rpt]} {
+  route_markers_again $out/clockfix_drc.rpt
+}
 check_antennas -report_file $out/clockfix_antenna.rpt
 
 # FILL

@@ -4,21 +4,44 @@ source [file join [file dirname [info script]] stage_report.tcl]
 
 set out $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
-read_db $out/route.odb
+
+# RESUMING
+# ECO_RESUME=N starts at round N+1 from the stage's own round-N database of
+# an earlier run of this stage on the same routed database, since a round of
+# the dual-return revision takes up to three hours here. The rounds are
+# deterministic at a fixed thread count, so the result is the one that a
+# run from round 1 gives.
+set resume 0
+if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) ne ""} {
+  set resume $::env(ECO_RESUME)
+}
+if {$resume} {
+  set start_db $out/eco_round$resume.odb
+  if {![file exists $start_db] || [file mtime $start_db] <= [file mtime $out/route.odb]} {
+    error "ECO_RESUME=$resume: $start_db is missing or older than route.odb"
+  }
+  read_db $start_db
+} else {
+  read_db $out/route.odb
+}
 read_corners
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] layer_rc.tcl]
 source [file join [file dirname [info script]] routing_layers.tcl]
+source [file join [file dirname [info script]] markers.tcl]
 set_dont_use $dont_use
 
 # Filler makes way for the new cells and is placed again at the end.
 remove_fillers
 
 # ROUTER MARKERS
+# The report of the last route: the routing stage's, or the resumed
+# round's.
+set drc_report [expr {$resume ? "$out/eco_drc.rpt" : "$out/route_drc.rpt"}]
 set markers 0
-set report [open $out/route_drc.rpt]
+set report [open $drc_report]
 foreach line [split [read $report] "\n"] {
   if {[string match "violation type:*" $line]} {
     incr markers
@@ -38,8 +61,13 @@ proc read_extraction {db name} {
     read_spef -corner $corner $::out/${name}_$corner.spef
   }
 }
-read_extraction $out/route.odb eco_before
-timing_summary $out/eco_before.rpt
+if {$resume} {
+  read_extraction $start_db eco_round$resume
+  timing_summary $out/eco_round$resume.rpt
+} else {
+  read_extraction $out/route.odb eco_before
+  timing_summary $out/eco_before.rpt
+}
 
 # ROUND
 # A round repairs on the extracted parasitics, takes up the wires of what it
@@ -212,8 +240,17 @@ proc eco_round {} {
     }
   }
   puts "eco nets rerouted [dict size $touched]"
+  # The nets in the last route's markers are routed afresh with them.
+  set marked {}
+  foreach net [marker_nets $::drc_report] {
+    if {![dict exists $touched [$net getName]]} {
+      lappend marked $net
+    }
+  }
+  puts "eco nets in router markers rerouted [take_up_nets $marked]"
   global_route -end_incremental
   detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 16 -verbose 1
+  set ::drc_report $out/eco_drc.rpt
 
   # ANTENNAS
   # Diodes go in where the routed wires break the ratio, and the router runs
@@ -224,16 +261,19 @@ proc eco_round {} {
     detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 16 -verbose 1
     incr passes
   }
+  route_markers_again $out/eco_drc.rpt
 }
 
-set round 1
-while {1} {
-  eco_round
-  write_db $out/eco_round$round.odb
-  read_extraction $out/eco_round$round.odb eco_round$round
-  timing_summary $out/eco_round$round.rpt
-  if {[timing_met] || $round == 3} break
-  incr round
+set round $resume
+if {!$resume || (![timing_met] && $resume < 3)} {
+  while {1} {
+    incr round
+    eco_round
+    write_db $out/eco_round$round.odb
+    read_extraction $out/eco_round$round.odb eco_round$round
+    timing_summary $out/eco_round$round.rpt
+    if {[timing_met] || $round == 3} break
+  }
 }
 puts "eco rounds $round"
 

@@ -1,0 +1,66 @@
+# ROUTER MARKERS
+# The router's search and repair can stall on a few markers: run 10's ECO
+# stage ended with 10 after 16 passes (Metal5 shorts between signal nets in
+# the pile-up tables' channel, a signal against a gated clock, an output pin
+# against the clk_reg pin), the stubborn passes taking up to 16 minutes each
+# without change. The nets that a router report names lose their wires and
+# get new guides, so that the next route starts them afresh.
+
+# The signal and clock nets named in the markers of a router report.
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  if {![file exists $report]} {
+    error "router report $report is missing"
+  }
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\[ [ \\] ]} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "router report $report names $name, which is no net"
+      }
+      if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $handle
+  return [dict values $nets]
+}
+
+# Takes up the wires of the given nets. Called between
+# global_route -start_incremental and -end_incremental; a net whose pins
+# did not change is marked for new guides by connecting its first pin again.
+proc take_up_nets {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  return [llength $nets]
+}
+
+# Routes again, up to twice, the nets that the report still names after a
+# detailed route.
+proc route_markers_again {report} {
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    set nets [marker_nets $report]
+    if {![llength $nets]} {
+      return
+    }
+    global_route -start_incremental
+    puts "router markers: nets routed again [take_up_nets $nets] (attempt $attempt)"
+    global_route -end_incremental
+    detailed_route -output_drc $report -droute_end_iter 16 -verbose 1
+  }
+}
