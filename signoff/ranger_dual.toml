@@ -12,6 +12,22 @@ start = "build/ranger/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the dual-return revision is a late change in the base revision's outline, delivered beside it with every pin where it was"
 
+# The standard cells' Liberty at each corner is the kit's own, the files
+# that the flow reads. Without these entries sign-off reads an older
+# revision of the same library (0.1.3 against the kit's 0.1.4), on which
+# run 9's worst setup path came out 94 ps faster with the same parasitics.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
