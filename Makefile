@@ -191,8 +191,8 @@ tm2-spacing-fault:
 # CONTINUOUS INTEGRATION
 # The bench with its mutants on the RTL, the flow through global placement,
 # the floorplan and scan checks, the constraints on the placed design, the
-# four-state reset check, and the dual-return revision's bench on its
-# patched copy.
+# four-state reset check, the TopMetal2 and clock pin checks on their own
+# cases, and the dual-return revision's bench on its patched copy.
 ci:
 	signoff run signoff/ranger.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 	$(MAKE) place
@@ -202,6 +202,7 @@ ci:
 	$(MAKE) place-netlist
 	SCAN_FLUSH_DIR=build/scan_flush/place bash scripts/scan_flush.sh $(BUILD_DIR)/place.v $(BUILD_DIR)/scan_chains.rpt
 	$(MAKE) tm2-spacing-fault
+	$(MAKE) pin-clearance-fault
 	$(MAKE) dual-src
 	signoff run signoff/ranger_dual.toml --only design,bench -j $(THREADS) --out build/signoff/ci-dual
 
@@ -219,6 +220,8 @@ signoff:
 	$(MAKE) dual-signoff || status=1; \
 	exit $$status
 
+# The pin clearance is an open item (signoff/pending), so its failure is
+# reported and fails the target once every other check has run.
 signoff-base:
 	$(MAKE) gds
 	$(MAKE) check-final
@@ -226,7 +229,10 @@ signoff-base:
 	$(MAKE) four-state
 	$(MAKE) tm2-spacing
 	$(MAKE) proofs
-	signoff run signoff/ranger.toml -j $(THREADS) --out build/signoff/ranger
+	status=0; \
+	$(MAKE) pin-clearance || status=1; \
+	signoff run signoff/ranger.toml -j $(THREADS) --out build/signoff/ranger || status=1; \
+	exit $$status
 
 # Formal proofs of the review's findings on the frozen RTL: the write
 # latency of an uncontended event, and the surviving mutants' equivalence.

@@ -93,7 +93,10 @@ dual-signoff:
 	RTL_DIR=$(DUAL_SRC)/rtl $(MAKE) four-state
 	$(DUAL_MAKE) tm2-spacing
 	$(MAKE) dual-pins
-	signoff run signoff/ranger_dual.toml -j $(THREADS) --out build/signoff/ranger_dual
+	status=0; \
+	$(MAKE) pin-clearance VIEW_BUILD=$(DUAL_DIR) VIEW_NAME=ranger_dual || status=1; \
+	signoff run signoff/ranger_dual.toml -j $(THREADS) --out build/signoff/ranger_dual || status=1; \
+	exit $$status
 
 # HAND-OFF VIEWS
 # Both revisions' views, from their final databases as they stand.

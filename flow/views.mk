@@ -108,3 +108,18 @@ pin-compare-fault: $(VIEW_BUILD)/pins.txt
 	! ( $(call compare_pins,$(PIN_FAULT_DIR)/pins.txt,$(PINS_MOVED)) ) > $(PIN_FAULT_DIR)/compare.log
 	cat $(PIN_FAULT_DIR)/compare.log
 	test "$$(grep '^  ' $(PIN_FAULT_DIR)/compare.log)" = "  res_valid"
+
+# CLOCK PIN CLEARANCE
+# Two free tracks on either side of each clock pin, on its layer and edge,
+# for the clock roots' double spacing (scripts/pin_clearance.py). The
+# check runs on the pin file of the final database, and on two cases of the
+# project's own: one it must pass and one it must fail.
+TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+CLOCK_PORTS := clk_core clk_bus clk_reg
+.PHONY: pin-clearance pin-clearance-fault
+pin-clearance: $(VIEW_BUILD)/pins.txt
+	$(PYTHON_EXE) scripts/pin_clearance.py $(TECH_LEF) $< $(CLOCK_PORTS)
+
+pin-clearance-fault:
+	$(PYTHON_EXE) scripts/pin_clearance.py $(TECH_LEF) tests/cases/pins_clock_clear.txt clk_a clk_b
+	! $(PYTHON_EXE) scripts/pin_clearance.py $(TECH_LEF) tests/cases/pins_clock_crowded.txt clk_a clk_b
