@@ -24,6 +24,8 @@ Detailed route
 
 The router cleared 18,005 markers to none. The clock pins, placed with 2 um of clearance on either side, no longer meet the root's double-spacing rule (run 5 left four markers there).
 
+Correction, from run 11's pin clearance check (``make pin-clearance``): the 2 um clearance holds for ``clk_core`` and ``clk_bus`` but not for ``clk_reg``, whose Metal2 neighbours ``pt_out[62]`` and ``pt_out[15]`` stand one and two tracks away. The pass-through outputs follow their mirrored inputs and ignore the exclusion. This router left no marker there; run 11's routing of ``ranger_dual`` did.
+
 ECO stage
 ---------
 
