@@ -1,0 +1,126 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+
+# TRIM
+# The clock-pin stage reroutes the nets of its clock buffers and antenna
+# diodes after the ECO stage has judged timing, and can cost a few
+# picoseconds: run 12's ranger_dual came out of it at -0.001 ns on one
+# endpoint, after +0.005 ns at the end of the ECO stage. This stage reads
+# the extraction of the clock-pin stage's database at each corner. Where
+# every path group meets timing with no slew or capacitance miss, it writes
+# the database unchanged. Otherwise it sizes cells and swaps pins on the
+# failing paths (no buffers, since new nets have no wire to size them by),
+# moves only the resized cells, and routes the touched nets again.
+set out $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+read_db $out/clockfix.odb
+read_corners
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] layer_rc.tcl]
+source [file join [file dirname [info script]] routing_layers.tcl]
+set_dont_use $dont_use
+
+proc read_extraction {db name} {
+  exec env EXTRACT_DB=$db EXTRACT_SPEF=$::out/$name.spef \
+    openroad -no_init -exit [file join [file dirname [info script]] extract.tcl] > $::out/$name.log 2>@1
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $::out/$name.spef > $::out/${name}_$corner.spef
+    read_spef -corner $corner $::out/${name}_$corner.spef
+  }
+}
+
+# Every path group's worst path at both corners, as in the ECO stage.
+proc timing_met {} {
+  foreach corner {slow fast} {
+    foreach check {max min} {
+      foreach path [find_timing_paths -path_delay $check -corner $corner -group_path_count 1] {
+        if {[get_property $path slack] < 0} {
+          return 0
+        }
+      }
+    }
+  }
+  return [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+}
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
+read_extraction $out/clockfix.odb trim_before
+timing_summary $out/trim_before.rpt
+
+if {[timing_met]} {
+  puts "trim: timing met, database unchanged"
+} else {
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set connections {}
+  foreach net [$block getNets] {
+    dict set connections [$net getName] [net_pins $net]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {SIGNAL CLOCK} && (![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net])} {
+      dict set touched $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "trim: nets rerouted [dict size $touched]"
+  global_route -end_incremental
+  detailed_route -output_drc $out/trim_drc.rpt -droute_end_iter 16 -verbose 1
+  foreach net [dict values $touched] {
+    if {[llength [$net getITerms]] > 1 && [$net getWire] eq "NULL"} {
+      error "net [$net getName] has no wire after routing"
+    }
+  }
+  set passes 0
+  while {[check_antennas] && $passes < 3} {
+    repair_antennas -iterations 5
+    detailed_route -output_drc $out/trim_drc.rpt -droute_end_iter 16 -verbose 1
+    incr passes
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+}
+check_antennas -report_file $out/trim_antenna.rpt
+write_db $out/trim.odb
