@@ -92,7 +92,7 @@ $(STAMP_DIR)/clockfix: $(BUILD_DIR)/eco.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/routing_layers.tcl flow/extract.tcl flow/markers.tcl flow/clockfix.tcl $(FUNC_SDC),THREADS=$(THREADS))
 
 $(STAMP_DIR)/trim: $(BUILD_DIR)/clockfix.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/corners.tcl flow/layer_rc.tcl flow/routing_layers.tcl flow/extract.tcl flow/stage_report.tcl flow/trim.tcl $(FUNC_SDC),THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/corners.tcl flow/layer_rc.tcl flow/routing_layers.tcl flow/extract.tcl flow/stage_report.tcl flow/markers.tcl flow/trim.tcl $(FUNC_SDC),THREADS=$(THREADS))
 
 $(STAMP_DIR)/final: $(BUILD_DIR)/trim.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/corners.tcl flow/final.tcl flow/report.tcl flow/stage_report.tcl $(FUNC_SDC),THREADS=$(THREADS))

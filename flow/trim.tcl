@@ -21,6 +21,7 @@ read_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] layer_rc.tcl]
 source [file join [file dirname [info script]] routing_layers.tcl]
+source [file join [file dirname [info script]] markers.tcl]
 set_dont_use $dont_use
 
 proc read_extraction {db name} {
@@ -46,6 +47,15 @@ proc timing_met {} {
   return [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 }
 
+# The worst slack over every path group: setup at slow, hold at fast.
+proc worst {check corner} {
+  set slack 1e9
+  foreach path [find_timing_paths -path_delay $check -corner $corner -group_path_count 1] {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return $slack
+}
+
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
@@ -65,8 +75,61 @@ if {[timing_met]} {
   foreach net [$block getNets] {
     dict set connections [$net getName] [net_pins $net]
   }
+  # Sizing, one cell at a time. repair_timing stopped here both ways: with
+  # incremental global routing started first it rebuilt a net from the
+  # clock-pin stage's guides and failed (RSZ-0074 on band[0].digits[12],
+  # run 12), and without it its pin swap crashed the router's callback.
+  # Each cell on the worst failing path at the slow corner, longest delay
+  # first, takes its next stronger size where that raises the design's worst
+  # slack, on the extracted wires, until every endpoint has 10 ps.
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+  set sized 0
+  for {set attempt 0} {$attempt < 40} {incr attempt} {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 -slack_max 0.01]
+    if {![llength $paths]} break
+    set path [lindex [lsort -real -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] 0]
+    set worst [get_property $path slack]
+    set candidates {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin direction] eq "output" && $previous ne ""} {
+        lappend candidates [list [expr {$arrival - $previous}] [$pin instance]]
+      }
+      set previous $arrival
+    }
+    set improved 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      set inst [lindex $candidate 1]
+      set db_inst [sta::sta_to_db_inst $inst]
+      set master [[$db_inst getMaster] getName]
+      if {[[$db_inst getMaster] isBlock] || [regexp {dfr|gcp|dll|antenna} $master]} continue
+      if {![regexp {^(sg13g2_[a-z0-9]+?)_(\d+)$} $master -> function drive]} continue
+      set next ""
+      foreach size {2 4 8 16} {
+        if {$size > $drive && [llength [get_lib_cells -quiet */${function}_$size]] && "${function}_$size" ni $::dont_use} {
+          set next ${function}_$size
+          break
+        }
+      }
+      if {$next eq ""} continue
+      replace_cell $inst [lindex [get_lib_cells */$next] 0]
+      set now [worst max slow]
+      if {$now > $worst + 0.0005 && [worst min fast] >= 0} {
+        puts [format "trim: %s %s -> %s, worst slack %.4f -> %.4f ns" [get_full_name $inst] $master $next $worst $now]
+        incr sized
+        set improved 1
+        break
+      }
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    }
+    if {!$improved} {
+      puts "trim: no single size step on the worst path raises the worst slack"
+      break
+    }
+  }
+  puts "trim: cells sized $sized"
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -99,12 +162,7 @@ if {[timing_met]} {
       }
     }
   }
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "trim: nets rerouted [dict size $touched]"
+  puts "trim: nets rerouted [take_up_nets [dict values $touched]]"
   global_route -end_incremental
   detailed_route -output_drc $out/trim_drc.rpt -droute_end_iter 16 -verbose 1
   foreach net [dict values $touched] {
