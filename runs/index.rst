@@ -120,4 +120,4 @@ Each row is one run of the flow. Slack is setup slack of ``clk_core`` at the slo
 
 ``place.png`` is the placement of run 3, drawn by ``scripts/layout_picture.py`` from ``build/ranger/place.def``, and ``layout.png`` the routed layout of run 9, drawn from ``build/ranger/final.def``.
 
-Run 3 is ``.ci/run`` on a fresh clone with an empty home folder, which took 11 minutes. It changed only the weight-write logic of ``config_registers`` (equal by proof), yet synthesis gave 32,552 cells against 32,351 and the placement moved: utilization 49.8%, densest region 55.6%, and ``clk_core`` +0.066 ns against -0.419 ns in run 2. The worst path is the same control path from ``u_pixel_control.older_lane`` into lane 1. We read the 0.5 ns swing as the spread of the trial repair's sizing on that path, not as a gain, so it decides nothing by itself.
+Run 3 is ``.ci/run`` on a fresh clone with an empty home folder, which took 11 minutes. It changed only the weight-write logic of ``config_registers`` (equal by proof), yet synthesis gave 32,552 cells against 32,351 and the placement moved: utilization 49.8%, densest region 55.6%, and ``clk_core`` +0.066 ns against -0.419 ns in run 2. The worst path is the same control path from ``u_pixel_control.older_lane`` into lane 1. The 0.5 ns swing is taken as the spread of the trial repair's sizing on that path, not as a gain, so it decides nothing by itself.

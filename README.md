@@ -53,13 +53,15 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 - `make four-state`, an Icarus four-state simulation in which no control output may be unknown after reset
 - the scan flush (`scripts/scan_flush.sh`) on the placed netlist
 - `make tm2-spacing-fault`, the TopMetal2 check on a case that breaks the rule and one that keeps it
+- `make pin-clearance-fault`, the clock pin clearance check on a case that keeps two free tracks and one that does not
 - `make dual-src` and `signoff run signoff/ranger_dual.toml --only design,bench`, the dual-return bench on the patched copy
 
 `make signoff` builds both revisions from a clean checkout and runs the whole sign-off of each with the project's own checks:
 
-- `make gds`: synthesis, floorplan, power grid, placement, tie and port buffering, clock trees, global route with repair and antennas, detailed route, the ECO stage (repair on extracted parasitics, reroute and antennas, in up to three rounds), the clock-pin stage (a buffer for each register clock pin over 140 ps at typical, and a diode beside each gate within 10% of an antenna limit), fill, extraction and the GDS stream by `scripts/stream_gds.py`
+- `make gds`: synthesis, floorplan, power grid, placement, tie and port buffering, clock trees, global route with repair and antennas, detailed route, the ECO stage (repair on extracted parasitics, reroute and antennas, in up to three rounds), the clock-pin stage (a buffer for each register clock pin over 140 ps at typical, and a diode beside each gate within 10% of an antenna limit), the trim stage (where the extraction after the clock-pin stage misses timing, single size steps on the worst path and a reroute of the touched nets; otherwise nothing), fill, extraction and the GDS stream by `scripts/stream_gds.py`. The ECO and clock-pin stages also route afresh the nets that the router's markers name, up to twice; `ECO_RESUME=N` starts the ECO stage at round N+1 from its own round-N database
 - `make check-final`, `make scan-flush`, `make four-state`, `make tm2-spacing` and `make proofs` (the formal proofs in `proofs/`, about 12 minutes)
-- `signoff run signoff/ranger.toml`
+- `make pin-clearance`, two free tracks beside each clock pin on the final pin file, which fails on both revisions (`clock_pin_clearance` in `signoff/pending`); its failure fails the target after sign-off has run
+- `signoff run signoff/ranger.toml`, which reads the kit's own standard-cell Liberty at each corner (`[[corner]]`), the files the flow closes on
 - for `ranger_dual`: the patches of `eco/dual_return/` applied to a copy of `rtl/`, `tb/` and `model/`, the same stages in `build/ranger_dual/` starting from the placed base's outline, rows, tracks, macros and pins, the same own checks, the comparison of both revisions' pin files (`make dual-pins`), and `signoff run signoff/ranger_dual.toml`
 
 Each stage saves its database in its build folder and reruns only when the content of its inputs changes. The thread count is part of that content and is 8 for every recorded run.
@@ -69,7 +71,7 @@ Other targets:
 - `make views` builds the hand-off views of both revisions (`doc/integration.rst`).
 - `make correlate` fits the layer resistance and capacitance of `flow/layer_rc.tcl` to the extraction of the routed base (`runs/006-wire-correlation.rst`).
 - `make antenna-strict` runs a stricter copy of the kit's antenna deck (a driver counts only where a lower layer joins it) on the final GDS, outside CI; on run 9's GDS it reported nothing.
-- `make check-floorplan-fault`, `make scan-flush-fault`, `make tm2-spacing-fault`, `make pin-compare-fault` and `make dual-check-floorplan-fault` show the project's own checks failing on a bad input.
+- `make check-floorplan-fault`, `make scan-flush-fault`, `make tm2-spacing-fault`, `make pin-compare-fault`, `make pin-clearance-fault` and `make dual-check-floorplan-fault` show the project's own checks failing on a bad input.
 
 The functional SDC sets no limit on clock slew, so there is no clock-slew script of the project's own.
 
