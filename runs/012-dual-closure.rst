@@ -86,3 +86,18 @@ The ECO stage judges timing before the clock-pin stage reroutes its nets, which 
    trim: nets rerouted 2
 
 The router's pass over the two nets ended with the two ``pt_out[62]`` / ``clk_reg`` markers. The final extraction: setup +0.018 ns at slow, hold +0.042 ns at fast, no slew or capacitance miss (``final_summary.rpt``). On ``ranger`` the stage finds timing met and writes the database unchanged: the clean clone of run 13, brought to the new commits, reran trim, final and GDS only (README).
+
+Sign-off
+--------
+
+The project's own checks on the final layout: ``make dual-check-final`` (outline and macros as the base's, utilization 67.6%, scan chains of 567 flops), the scan flush (``SCAN FLUSH PASS 8 chains, 1701 shift cycles``), four-state on the patched RTL (``PASS``), TopMetal2 spacing (0 violations), ``make dual-pins`` (``pass 383 lines alike in build/ranger/pins.txt and build/ranger_dual/pins.txt``) pass; ``make pin-clearance`` fails on ``clk_reg`` as on the base. The whole sign-off run with ``--record``:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 197 s
+   PASS  slack        39 of 39 items passed, 396 s
+   PASS  lvs          12 of 12 items passed, 853 s
+   PASS  drc          3 of 3 items passed, 1871 s
+   SIGNOFF PASS ranger_dual: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Figures: setup +0.018 ns slow (+1.609 typical, +2.152 fast, ``shift`` +0.749), hold +0.042 ns fast (``shift`` +0.048), clock skew 0.492 ns, port skew 0.256 ns, clock-pin slew 132 ps, IR drop 0.69% (7.4 mV), power 35.33 mW, DRC 0, router check 0, coverage 100% of lines and 99.7% of branches, mutants 29 of 30 and 19 of 20.
