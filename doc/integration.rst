@@ -131,6 +131,30 @@ The models give each clock's insertion delay from its pin to the registers and m
      - 0.219 to 0.243
      - 0.151 to 0.172
 
+The views of the run 12 layout of ``ranger_dual`` have the base's outline, pins and timing groups (384 LEF pins, 382 signal pins in the pin file, 529 timing groups at each corner), with a netlist of 83,599 instances (43,424 standard cells, 11 SRAM macros, 386 diodes and 39,778 fill cells) and parasitics of 43,754 nets. Its models' clock insertion delays:
+
+.. list-table:: Clock insertion delay in the run 12 models of ``ranger_dual`` (ns, as above)
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``
+     - 2.123 to 2.844
+     - 1.383 to 1.878
+     - 0.968 to 1.350
+   * - ``clk_bus``
+     - 0.461 to 0.544
+     - 0.294 to 0.354
+     - 0.202 to 0.249
+   * - ``clk_reg``
+     - 0.344 to 0.383
+     - 0.220 to 0.254
+     - 0.152 to 0.184
+
+``clk_core``'s spread is 0.10 to 0.21 ns wider than the base's and ``clk_bus`` arrives about 0.25 ns earlier at slow, so a chip built for one revision must check its tree's balance against the other revision's models before swapping them. Its IR figure from the whole sign-off run of run 12 is 0.69% (7.4 mV), on the same feed model as the base's.
+
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

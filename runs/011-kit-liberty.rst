@@ -84,8 +84,8 @@ Found in run 5: the clock roots are routed with double spacing, so each clock pi
 
 The pass-through outputs are placed by their mirror constraint above their inputs on the south edge, which the north edge's exclusion does not bind. Run 9's router found a clean way out of the ``clk_reg`` pin (west along the edge on Metal2, then down); ``ranger_dual``'s did not (run 12). The pins are frozen for both revisions, so the item stays in ``signoff/pending`` as ``clock_pin_clearance``; moving the pins needs a new placement of the base and a new layout of both revisions. ``make pin-clearance-fault``, part of ``make ci``, shows the check passing one case of its own (``tests/cases/pins_clock_clear.txt``) and failing another with a Metal3 pin two tracks from a clock (``tests/cases/pins_clock_crowded.txt``).
 
-What was not done
------------------
+What else was run, and what was not
+-----------------------------------
 
-- ``signoff run --release`` was not repeated on the kit's Liberty in this record; see the README for the release runs.
+- Nothing was rebuilt: the layout is run 9's. ``signoff run signoff/ranger.toml --release`` on it with the kit's Liberty gave ``SIGNOFF PASS ranger: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (record among them; the kit's extra DRC rules left out at over 10,000 cells).
 - The clock pin clearance was not mended.

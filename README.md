@@ -4,7 +4,7 @@ The ranger is the multispectral photon-counting depth and reflectance engine of 
 
 ![Routed layout of run 9](runs/layout.png)
 
-The picture is the routed base revision of run 9 (`runs/index.rst`): three banks on each of the north and south edges with the pass-through corridor between them, banks 3 and 7 at the east end of the spine 60 um in from the east edge, the pile-up tables west of centre with an 80 um channel between them, and the template beside the corridor.
+The picture is the routed base revision of run 9 (`runs/index.rst`; `runs/layout_dual.png` is `ranger_dual` of run 12 in the same floorplan): three banks on each of the north and south edges with the pass-through corridor between them, banks 3 and 7 at the east end of the spine 60 um in from the east edge, the pile-up tables west of centre with an 80 um channel between them, and the template beside the corridor.
 
 Two revisions are built from one floorplan with identical pin placement. `ranger` is the base revision. `ranger_dual` adds dual return (a second peak outside an exclusion window around the first, its own sub-bin refinement and reflectance fit, and a second 128-bit result beat); its RTL, bench and model changes are patches in `eco/dual_return/` applied to a copy.
 
@@ -12,33 +12,38 @@ Two revisions are built from one floorplan with identical pin placement. `ranger
 
 The RTL is frozen (`TAPS` = 10, RTL unchanged since commit 2a14148), and with it the outline: die 1,712.34 x 1,141.56 um (1.955 mm2), core 1,681.44 x 1,111.32 um.
 
-The base revision `ranger` is **signed off**: the whole sign-off run on the routed GDS of run 9 gave SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), and the project's own checks passed on the same layout (check-final, scan flush, four-state, TopMetal2 spacing; the proofs, which read only the RTL, passed in run 7). The dual-return revision `ranger_dual` is **not signed off**: after its ECO stage it misses setup by 0.192 ns at four endpoints of the search unit's multiplier and its router left 10 markers, and it has no final database (below).
+Both revisions are **signed off**. The whole sign-off run gave SIGNOFF PASS on the routed GDS of each: `ranger` from run 9's layout (30 checks passed, record among them; run 11), rebuilt bit for bit from a clean checkout by `make signoff-base` (run 13, 29 passed there, the locked limits being out of the clone's reach), and `ranger_dual` from run 12's layout (30 passed; frozen outline, ports, pins and pin order among them). The project's own checks passed on both final layouts (check-final, scan flush, four-state, TopMetal2 spacing, the pin-file comparison; the proofs, which read only the RTL, in run 13) except one: the clock pin clearance check fails on both, because `clk_reg` has signal pins one and two tracks away (`signoff/pending`, below). Sign-off reads the kit's own standard-cell Liberty at every corner, as the flow does (run 11).
 
-| target | limit | `ranger`, run 9 | `ranger_dual`, run 10 (after the ECO stage, flow's extraction) |
+| target | limit | `ranger`, run 9 layout (runs 11 and 13) | `ranger_dual`, run 12 |
 |---|---|---|---|
-| `clk_core` setup, slow corner | 8.333 ns (120 MHz) | +0.138 ns (0 endpoints miss) | **-0.192 ns** (4 endpoints, TNS -0.434 ns; -1.233 ns before the ECO) |
-| setup, typical and fast corners | | +1.667 ns typical, +2.189 ns fast; `shift` +1.060 ns slow | +2.976 ns fast; typical and `shift` not read |
-| hold, every corner and mode | 0 | +0.078 ns (fast, both modes) | +0.041 ns at fast, `func` (-0.188 ns before the ECO) |
-| slew and capacitance | Liberty's and the SDC's | no miss | no miss (17 slew and 5 capacitance misses before the ECO) |
-| clock skew, port skew, clock-pin slew at typical | specification | 0.340 ns, 0.160 ns, 135 ps | not run |
-| DRC (kit deck), LVS, antennas, routing | clean | clean (DRC 0, LVS, antennas, router check 0); stricter antenna deck 0 items | **the router left 10 markers** (shorts and a spacing at the `clk_reg` root); DRC and LVS not run |
-| equivalence with synthesis and the RTL, gate-level bench, crossings | pass | pass | not run |
-| static IR drop | 3% per rail | 0.39% (4.2 mV) | not run |
-| power at slow_1p08V_125C, workload | | 34.58 mW | not run |
+| `clk_core` setup, slow corner | 8.333 ns (120 MHz) | +0.044 ns (0 endpoints miss) | +0.018 ns (0 endpoints miss) |
+| setup, typical and fast corners | | +1.665 ns typical, +2.188 ns fast; `shift` +1.025 ns slow | +1.609 ns typical, +2.152 ns fast; `shift` +0.749 ns slow |
+| hold, every corner and mode | 0 | +0.039 ns (fast, both modes) | +0.042 ns (fast, `func`), +0.048 ns (fast, `shift`) |
+| slew and capacitance | Liberty's and the SDC's | no miss | no miss |
+| clock skew, port skew, clock-pin slew at typical | specification | 0.340 ns, 0.160 ns, 139 ps | 0.492 ns, 0.256 ns, 132 ps |
+| DRC (kit deck), LVS, antennas, routing | clean | clean (DRC 0, LVS, antennas, router check 0); stricter antenna deck 0 items (run 9) | clean (DRC 0, LVS, antennas, router check 0); the router's own report keeps 2 markers of the `clk_reg` root's double-spacing rule (below); stricter antenna deck not run |
+| equivalence with synthesis and the RTL, gate-level bench, crossings | pass | pass | pass |
+| static IR drop | 3% per rail | 0.39% (4.2 mV) | 0.69% (7.4 mV) |
+| power at slow_1p08V_125C, workload | | 34.75 mW | 35.33 mW |
 | events accepted, both lanes on different bands | 2,000 per 1,000 cycles | 2,000 (bench `workload`) | 2,000 (bench `workload`) |
 | pixel close to result | 5,400 cycles | 4,860 | first beat 4,860, second beat 5,068 (bench `dual`) |
-| coverage | 90% of lines and branches | 100% and 99.7% | passed (sign-off coverage on the patched copy) |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | passed; survivors 5 and 98 |
-| cells | about 32,000, and about 8% more with dual return | 32,552 after synthesis, 40,602 logic cells routed (tree, repair and ECO buffers included) | 34,723 after synthesis (+6.7%) |
-| utilization | 50%, about 54% with dual return | 49.8% at global placement, 61.5% routed | 54.9% at global placement |
-| region density at global placement | under 60% (floorplan plan) | 54.9% highest | **63.5%** in the pile-up tables' region |
-| outline and pins | frozen; both revisions alike | 1,712.34 x 1,141.56 um | equal to the base at placement (`make dual-check-floorplan`) |
-| scan chains | 8, balanced within one flop | 489 and 490 flops, flushed on the final netlist | not run |
-| TopMetal2 wide-metal spacing | 5 um | no line over 5 um wide | not run |
+| coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
+| cells | about 32,000, and about 8% more with dual return | 32,552 after synthesis, 40,602 logic cells routed (tree, repair and ECO buffers included) | 34,723 after synthesis (+6.7%), 43,424 logic cells routed |
+| utilization | 50%, about 54% with dual return | 49.8% at global placement, 61.5% routed | 54.9% at global placement, 67.6% routed |
+| region density at global placement | under 60% (floorplan plan) | 54.9% highest | **63.5%** in the pile-up tables' region (`signoff/pending`) |
+| outline and pins | frozen; both revisions alike | 1,712.34 x 1,141.56 um | equal to the base: sign-off's frozen check and `make dual-pins` (383 lines alike) |
+| clock pins | two free tracks beside each (run 5) | **`clk_reg` fails**: `pt_out[62]` and `pt_out[15]` one and two tracks away on Metal2 | the same pins |
+| scan chains | 8, balanced within one flop | 489 and 490 flops, flushed on the final netlist | 567 flops each, flushed on the final netlist |
+| TopMetal2 wide-metal spacing | 5 um | no line over 5 um wide | no line over 5 um wide |
 
-The base's figures come from run 9: run 7's database (flow of commit e8617f7 on the frozen RTL) through the ECO stage, then the clock-pin stage with its antenna margin, extraction and GDS of commit 1bc64a6. Its sign-off run is recorded in `runs/signoff.csv`. `runs/006-wire-correlation.rst`, `runs/007-correlated-layout.rst`, `runs/008-dual-layout.rst` and `runs/009-antenna-margin.rst` give the diagnosis and the fixes.
+The base's layout is run 9's: run 7's database (flow of commit e8617f7 on the frozen RTL) through the ECO stage, then the clock-pin stage with its antenna margin, extraction and GDS of commit 1bc64a6. A fresh clone of commit 70edb36 rebuilt every one of its databases and its GDS bit for bit (run 13), and the trim stage of f74918e leaves it unchanged. Its figures are sign-off's on the kit's Liberty (run 11, `runs/signoff.csv`); run 9's record gives them on the older Liberty that sign-off read before. `ranger_dual`'s layout is run 12's: run 8's routed database (flow of commit c284b04), the ECO stage's first round from run 10 and its rounds 2 and 3, the clock-pin stage and the trim stage of commits a643033 to f74918e. `runs/006-wire-correlation.rst` to `runs/013-clean-checkout.rst` give the diagnosis and the fixes.
 
-`signoff run signoff/ranger.toml --release` gave SIGNOFF PASS on run 9's GDS (30 checks passed, the record check among them; the command leaves the kit's extra DRC rules out at this size), recorded in `runs/009-antenna-margin.rst`. Release 1.0 is not declared, because `ranger_dual` is not signed off.
+The dual revision's router report keeps two markers where the `clk_reg` root leaves its pin beside `pt_out[62]`: the shapes are 0.28 um apart, over the kit's Metal2 spacing (0.21 um) and under the double spacing of the root's non-default rule. Sign-off's routing check holds such nets to the LEF's spacing and passes them; DRC passes. The cause is the pin placement (`clock_pin_clearance`).
+
+`signoff run --release` gave SIGNOFF PASS on `ranger` (run 9's GDS, kit Liberty: 30 checks passed, the record check among them; the command leaves the kit's extra DRC rules out at over 10,000 cells). It gave SIGNOFF PASS on `ranger_dual` too (run 12's GDS: 31 checks passed, record among them, the same note on the extra rules). Both release runs were made with the flow and sign-off configuration of commit 8e1b988, which later commits leave unchanged.
+
+**Release 1.0** is declared on these results, from commit 8e1b988's flow and configuration: both revisions signed off from one floorplan with identical pin placement. Its layouts are run 9's `ranger`, which that flow rebuilds bit for bit from a clean checkout (run 13), and run 12's `ranger_dual`, built stage by stage over runs 8, 10 and 12 and not rebuilt from a clean checkout. It carries the open items below; no sign-off check fails on them, and the project's own clock pin clearance check fails on both revisions.
 
 ## Using it
 
@@ -95,13 +100,13 @@ The functional SDC sets no limit on clock slew, so there is no clock-slew script
 
 `signoff/pending` lists every item that is not met, with its figure and cause:
 
+- `clock_pin_clearance`: `clk_reg`'s Metal2 pin has `pt_out[62]` one track away (0.48 um) and `pt_out[15]` two (0.96 um), where two free tracks need 1.44 um (`make pin-clearance`, both revisions). The placement's 2 um exclusion around clock pins does not bind the pass-through outputs, which follow their mirrored inputs. The base routed clean beside it; `ranger_dual`'s router keeps two double-spacing markers there. The pins are frozen, so a fix needs a new base placement and a new layout of both revisions (one attempt: the exclusion).
 - `dual_region_density`: the pile-up tables' region of `ranger_dual`'s placement is at 63.5% against the floorplan plan's 60%. At the revision's cell area the placer's own minimum feasible density is 0.614, above its 0.56 target, so it placed at 0.62 (one attempt).
 
-Not done in this session, and therefore open:
+Open, and not in `signoff/pending` because no check of either kind fails on it:
 
-- `ranger_dual` (run 10, `runs/010-dual-eco.rst`) is **not signed off**. Its ECO stage stopped after one round at -0.192 ns (four endpoints in the search unit's band-0 multiplier) because the stage's round check read only the first path group; that check is fixed (commit 1fd107d), but the revision's ECO stage was not run again, which make now does first. The router left 10 markers after the ECO: three Metal5 shorts in the pile-up tables' channel, four Metal2 markers between a signal and the search unit's gated clock, and three spacing markers where `pt_out[62]` runs beside the `clk_reg` root at the north edge. Its clock-pin stage stopped once at the router's connectivity check (DRT-0206 on `pt_out[48]`); make now repeats the stage with the named nets routed again; the repeat got past that check, but its antenna-margin reroutes in the crowded centre (diodes on 36 nets, then 6 gates more) were still converging, at 31 markers, when this session's work was committed. So the revision has no final database, GDS, sign-off run, hand-off views or final pin-file comparison.
-- `signoff run --release` was not run on `ranger_dual`.
-- `make signoff` was not run from a clean checkout. The base's stages up to the ECO are run 7's, built incrementally from the committed scripts, and run 9 reran the clock-pin stage onward; that every stage rebuilds to the same database at 8 threads is expected, not shown.
+- `make signoff` for both revisions was not run from a clean checkout. The base's `make signoff-base` was (run 13); `ranger_dual`'s stages take about ten hours here, and its layout was built stage by stage over runs 8, 10 and 12 with the flow's commits of the time, the ECO stage resumed at round 2 from run 10's round-1 database (`ECO_RESUME=1`). That a clean build reproduces run 12's database is expected from the base's bit-for-bit rebuild, not shown.
+- The stricter antenna deck (`make antenna-strict`) was not run on `ranger_dual`'s GDS.
 
 Known weaknesses that no check fails on:
 
@@ -113,3 +118,6 @@ Known weaknesses that no check fails on:
 - The shift SDC's hold exception on the register-port captures rests on the scan flop's function (with `scan_en` high it takes SCD), which the scan flush exercises on every chain. No assertion checks those D pins in shift mode.
 - The scan flush runs without delays, so it shows the chains' order and length but not their timing.
 - The hand-off timing models hold no derates, and the SDC views serve the block's own timing.
+- `ranger_dual`'s clock skew is 0.492 ns (port skew 0.256 ns) against the base's 0.340 ns; sign-off's clock checks pass it, but its tree was not examined for the cause.
+- The trim stage repairs setup only, by single size steps on the worst path; a hold miss after the clock-pin stage would stop no stage and show only in the final report and sign-off.
+- `ECO_RESUME` relies on each ECO round giving the same database at a fixed thread count, as the base's rebuild showed for every stage; the resumed round 1 of run 12 gave the same extracted figures as run 10's, which is all that was compared.
