@@ -104,10 +104,11 @@ Figures: setup +0.018 ns slow (+1.609 typical, +2.152 fast, ``shift`` +0.749), h
 
 ``signoff run signoff/ranger_dual.toml --release`` on the same GDS: ``SIGNOFF PASS ranger_dual: 31 passed; not applicable: rebuilt, levels, faults`` (record among them; the kit's extra DRC rules left out at over 10,000 cells). ``make views-one VIEW_BUILD=build/ranger_dual VIEW_NAME=ranger_dual`` built every view and read it back (``doc/integration.rst``).
 
+``make antenna-strict BUILD_DIR=build/ranger_dual ANTENNA_DIR=build/antenna_dual`` (the kit's antenna deck with the stricter driver rule, 6 threads, 22 minutes) on the same GDS: ``antenna items 0``.
+
 What was not done
 -----------------
 
 - The revision was not rebuilt from a clean checkout; its stages ran over runs 8, 10 and 12 with the flow of their commits, and the ECO stage resumed at round 2 from run 10's round-1 database.
-- ``make antenna-strict`` was not run on this GDS.
 - The two router markers at the ``clk_reg`` pin remain; mending them needs the pins moved (``clock_pin_clearance``).
 - The clock skew of 0.492 ns (base 0.340 ns) was not traced to its cause.

@@ -21,7 +21,7 @@ Both revisions are **signed off**. The whole sign-off run gave SIGNOFF PASS on t
 | hold, every corner and mode | 0 | +0.039 ns (fast, both modes) | +0.042 ns (fast, `func`), +0.048 ns (fast, `shift`) |
 | slew and capacitance | Liberty's and the SDC's | no miss | no miss |
 | clock skew, port skew, clock-pin slew at typical | specification | 0.340 ns, 0.160 ns, 139 ps | 0.492 ns, 0.256 ns, 132 ps |
-| DRC (kit deck), LVS, antennas, routing | clean | clean (DRC 0, LVS, antennas, router check 0); stricter antenna deck 0 items (run 9) | clean (DRC 0, LVS, antennas, router check 0); the router's own report keeps 2 markers of the `clk_reg` root's double-spacing rule (below); stricter antenna deck not run |
+| DRC (kit deck), LVS, antennas, routing | clean | clean (DRC 0, LVS, antennas, router check 0); stricter antenna deck 0 items (run 9) | clean (DRC 0, LVS, antennas, router check 0); the router's own report keeps 2 markers of the `clk_reg` root's double-spacing rule (below); stricter antenna deck 0 items |
 | equivalence with synthesis and the RTL, gate-level bench, crossings | pass | pass | pass |
 | static IR drop | 3% per rail | 0.39% (4.2 mV) | 0.69% (7.4 mV) |
 | power at slow_1p08V_125C, workload | | 34.75 mW | 35.33 mW |
@@ -75,7 +75,7 @@ Other targets:
 
 - `make views` builds the hand-off views of both revisions (`doc/integration.rst`).
 - `make correlate` fits the layer resistance and capacitance of `flow/layer_rc.tcl` to the extraction of the routed base (`runs/006-wire-correlation.rst`).
-- `make antenna-strict` runs a stricter copy of the kit's antenna deck (a driver counts only where a lower layer joins it) on the final GDS, outside CI; on run 9's GDS it reported nothing.
+- `make antenna-strict` runs a stricter copy of the kit's antenna deck (a driver counts only where a lower layer joins it) on the final GDS, outside CI; on run 9's GDS and on run 12's (`BUILD_DIR=build/ranger_dual ANTENNA_DIR=build/antenna_dual`) it reported nothing.
 - `make check-floorplan-fault`, `make scan-flush-fault`, `make tm2-spacing-fault`, `make pin-compare-fault`, `make pin-clearance-fault` and `make dual-check-floorplan-fault` show the project's own checks failing on a bad input.
 
 The functional SDC sets no limit on clock slew, so there is no clock-slew script of the project's own.
@@ -106,7 +106,6 @@ The functional SDC sets no limit on clock slew, so there is no clock-slew script
 Open, and not in `signoff/pending` because no check of either kind fails on it:
 
 - `make signoff` for both revisions was not run from a clean checkout. The base's `make signoff-base` was (run 13); `ranger_dual`'s stages take about ten hours here, and its layout was built stage by stage over runs 8, 10 and 12 with the flow's commits of the time, the ECO stage resumed at round 2 from run 10's round-1 database (`ECO_RESUME=1`). That a clean build reproduces run 12's database is expected from the base's bit-for-bit rebuild, not shown.
-- The stricter antenna deck (`make antenna-strict`) was not run on `ranger_dual`'s GDS.
 
 Known weaknesses that no check fails on:
 
