@@ -35,7 +35,7 @@ export THREADS TAPS RTL_FILES BUILD_DIR CLOCK_PERIOD
 export UTILIZATION ASPECT CORE_MARGIN CORRIDOR MACRO_GAP MACRO_HALO BANK_STRIP TABLE_CHANNEL EAST_CHANNEL SIGNAL_LAYERS
 export PLACE_DENSITY FUNC_SDC FROZEN_DEF FROZEN_PINS
 
-.PHONY: correlate antenna-strict proofs signoff-base all synth floorplan pdn place resize cts grt route eco clockfix trim final gds scan-flush scan-flush-fault tm2-spacing tm2-spacing-fault check-final place-netlist signoff check-floorplan check-floorplan-fault four-state ci clean FORCE
+.PHONY: correlate antenna-strict proofs signoff-base all synth floorplan pdn place resize cts grt route eco clockfix trim pinclear final gds scan-flush scan-flush-fault tm2-spacing tm2-spacing-fault check-final place-netlist signoff check-floorplan check-floorplan-fault four-state ci clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth.v
@@ -49,6 +49,7 @@ route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
 clockfix: $(BUILD_DIR)/clockfix.odb
 trim: $(BUILD_DIR)/trim.odb
+pinclear: $(BUILD_DIR)/pinclear.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -94,7 +95,10 @@ $(STAMP_DIR)/clockfix: $(BUILD_DIR)/eco.odb FORCE
 $(STAMP_DIR)/trim: $(BUILD_DIR)/clockfix.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/corners.tcl flow/layer_rc.tcl flow/routing_layers.tcl flow/extract.tcl flow/stage_report.tcl flow/markers.tcl flow/trim.tcl $(FUNC_SDC),THREADS=$(THREADS))
 
-$(STAMP_DIR)/final: $(BUILD_DIR)/trim.odb FORCE
+$(STAMP_DIR)/pinclear: $(BUILD_DIR)/trim.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/corners.tcl flow/routing_layers.tcl flow/markers.tcl flow/pinclear.tcl $(FUNC_SDC),THREADS=$(THREADS))
+
+$(STAMP_DIR)/final: $(BUILD_DIR)/pinclear.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/corners.tcl flow/final.tcl flow/report.tcl flow/stage_report.tcl $(FUNC_SDC),THREADS=$(THREADS))
 
 # STAGES
@@ -138,6 +142,9 @@ $(BUILD_DIR)/clockfix.odb: $(STAMP_DIR)/clockfix
 
 $(BUILD_DIR)/trim.odb: $(STAMP_DIR)/trim
 	$(OPENROAD) flow/trim.tcl 2>&1 | tee $(BUILD_DIR)/trim.log
+
+$(BUILD_DIR)/pinclear.odb: $(STAMP_DIR)/pinclear
+	$(OPENROAD) flow/pinclear.tcl 2>&1 | tee $(BUILD_DIR)/pinclear.log
 
 $(BUILD_DIR)/final.odb: $(STAMP_DIR)/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/final.log
