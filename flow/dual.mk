@@ -1,8 +1,10 @@
 # DUAL-RETURN REVISION
 # ranger_dual is the base revision with the patches in eco/dual_return
 # applied to a copy of its RTL, bench and model. Its layout starts from the
-# base revision's final database, whose outline, rows, tracks, macros and pins
-# it keeps, and runs the base's stages in a build folder of its own.
+# base revision's placed database, whose outline, rows, tracks, macros and
+# pins it keeps, and runs the base's stages in a build folder of its own; the
+# clock-pin clearance stage moves the same clock pin in both, so the final
+# pins are the base's final pins.
 BASE_DIR := build/ranger
 DUAL_DIR := build/ranger_dual
 DUAL_SRC := $(DUAL_DIR)/src
@@ -57,10 +59,12 @@ dual-gds: dual-src $(DUAL_DIR)/frozen.def $(DUAL_DIR)/base_pins.txt
 	$(DUAL_MAKE) gds
 
 # CHECKS
-# The placed revision is held to the base's outline, macros and pins, and to
-# the specification's utilization of about 54%.
+# The placed revision is held to the placed base's outline, macros and pins,
+# and to the specification's utilization of about 54%; the final revision to
+# the final base's, since the clock-pin clearance stage of both can move a
+# clock pin.
 dual-check-floorplan:
-	PLAN_UTILIZATION=54 FROZEN_DB=$(BASE_DIR)/final.odb PLACED_DB=$(DUAL_DIR)/place.odb \
+	PLAN_UTILIZATION=54 FROZEN_DB=$(BASE_DIR)/place.odb PLACED_DB=$(DUAL_DIR)/place.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 dual-check-final:
@@ -82,7 +86,7 @@ dual-check-floorplan-fault:
 	echo 'place_pin -pin_name res_valid -layer [[$$box getTechLayer] getName] -location [list [expr {([$$box xMin] + [$$box xMax]) / 2000.0}] [expr {([$$box yMin] + [$$box yMax]) / 2000.0 + 0.84}]] -pin_size [list [expr {[$$box getDX] / 1000.0}] [expr {[$$box getDY] / 1000.0}]]' >> $(FAULT_DIR)/move_pin.tcl
 	echo 'write_db $(FAULT_DIR)/moved_pin.odb' >> $(FAULT_DIR)/move_pin.tcl
 	$(OPENROAD) $(FAULT_DIR)/move_pin.tcl > $(FAULT_DIR)/move_pin.log
-	! FROZEN_DB=$(BASE_DIR)/final.odb PLACED_DB=$(FAULT_DIR)/moved_pin.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FAULT_DIR)/frozen.log
+	! FROZEN_DB=$(BASE_DIR)/place.odb PLACED_DB=$(FAULT_DIR)/moved_pin.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FAULT_DIR)/frozen.log
 	grep 'FAIL pin res_valid differs' $(FAULT_DIR)/frozen.log
 
 # SIGN-OFF
