@@ -234,8 +234,8 @@ signoff:
 	$(MAKE) dual-signoff || status=1; \
 	exit $$status
 
-# The pin clearance is an open item (signoff/pending), so its failure is
-# reported and fails the target once every other check has run.
+# The pin clearance check and sign-off both run; a failure of either fails
+# the target once both have run.
 signoff-base:
 	$(MAKE) gds
 	$(MAKE) check-final
