@@ -46,7 +46,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are reached on the TopMetal2 straps, which are the block's supply pins. The static drop inside the block is held to its share of the 3% per rail limit, since the chip's own drop adds to it.
 
-The block's figure of 0.39% (4.2 mV on ``VDD`` at the slow corner, from the whole sign-off run of run 9) rests on a feed model. Our sign-off configuration names no feed points, so the sign-off command feeds each supply net over its block pins on their highest layer. Every TopMetal2 pin shape is then an ideal supply over its whole length: 18 shapes on ``VDD`` and 17 on ``VSS``. These are the horizontal straps, 2.2 um wide with ``VDD`` and ``VSS`` alternating every 37.8 um, and the 4 um rails of the ring. The figure holds only when the chip's grid contacts every TopMetal2 strap of the block along its length. Where the chip feeds a strap at fewer points, for example only at its east and west ends, the drop along the strap from those points must be added to the block's figure.
+The block's figure of 0.39% (4.2 mV on ``VDD`` at the slow corner, from the whole sign-off runs of runs 9 and 14) rests on a feed model. Our sign-off configuration names no feed points, so the sign-off command feeds each supply net over its block pins on their highest layer. Every TopMetal2 pin shape is then an ideal supply over its whole length: 18 shapes on ``VDD`` and 17 on ``VSS``. These are the horizontal straps, 2.2 um wide with ``VDD`` and ``VSS`` alternating every 37.8 um, and the 4 um rails of the ring. The figure holds only when the chip's grid contacts every TopMetal2 strap of the block along its length. Where the chip feeds a strap at fewer points, for example only at its east and west ends, the drop along the strap from those points must be added to the block's figure.
 
 Test
 ----
@@ -91,7 +91,7 @@ We hand over the views below for each revision. ``make views-one`` writes them f
 
 The kit has one set of OpenRCX rules, so one extraction serves all three corners. The slow and fast SPEF files carry it with the capacitance unit scaled by 1.12 and 0.88, as the block's sign-off times those corners, and the typical file as extracted. Each timing model is written in a session that loads only its own corner's Liberty files of cells and SRAMs, so that no arc can take its figures from another corner. The session reads the extracted SPEF and the model constraints, and times the clock trees as built. The model constraints drive no port and load no port. With the driving cell, the model writer adds the delay of that driver at every input, the clock ports included, to the arcs (up to 0.29 ns at the slow corner). With the loads, it gives ``res_ready`` the 30 fF outside load as its own capacitance (0.0357 pF against 0.0057 pF). The port delays and derates of the SDC are set aside by the model writer itself.
 
-The views of the run 9 layout of ``ranger`` contain:
+The views of the run 14 layout of ``ranger`` contain:
 
 .. list-table::
    :header-rows: 1
@@ -109,9 +109,11 @@ The views of the run 9 layout of ``ranger`` contain:
    * - pin placement
      - 382 pins: 56 west, 130 east, 74 south, 122 north
 
+The pin placement file of release 1.1 differs from release 1.0's in one line: ``clk_reg``'s Metal2 pin on the north edge moved from x = 888.000 um to 887.040 um, so that two free tracks stand on each side of it (run 14). The net from that pin was routed again, and the router may have moved wires beside it; the netlist's instance counts are unchanged, and the insertion delays below are release 1.0's to the picosecond for ``ranger`` and within 1 ps for ``ranger_dual``.
+
 The models give each clock's insertion delay from its pin to the registers and macros, which the chip's trees must allow for:
 
-.. list-table:: Clock insertion delay in the run 9 models (ns, minimum to maximum clock tree path at the table's smallest input slew)
+.. list-table:: Clock insertion delay in the run 14 models of ``ranger`` (ns, minimum to maximum clock tree path at the table's smallest input slew)
    :header-rows: 1
 
    * - clock
@@ -131,9 +133,9 @@ The models give each clock's insertion delay from its pin to the registers and m
      - 0.219 to 0.243
      - 0.151 to 0.172
 
-The views of the run 12 layout of ``ranger_dual`` have the base's outline, pins and timing groups (384 LEF pins, 382 signal pins in the pin file, 529 timing groups at each corner), with a netlist of 83,599 instances (43,424 standard cells, 11 SRAM macros, 386 diodes and 39,778 fill cells) and parasitics of 43,754 nets. Its models' clock insertion delays:
+The views of the run 14 layout of ``ranger_dual`` have the base's outline, pins and timing groups (384 LEF pins, 382 signal pins in the pin file, 529 timing groups at each corner), with a netlist of 83,599 instances (43,424 standard cells, 11 SRAM macros, 386 diodes and 39,778 fill cells) and parasitics of 43,754 nets. Its models' clock insertion delays:
 
-.. list-table:: Clock insertion delay in the run 12 models of ``ranger_dual`` (ns, as above)
+.. list-table:: Clock insertion delay in the run 14 models of ``ranger_dual`` (ns, as above)
    :header-rows: 1
 
    * - clock
@@ -141,19 +143,19 @@ The views of the run 12 layout of ``ranger_dual`` have the base's outline, pins 
      - typical
      - fast
    * - ``clk_core``
-     - 2.123 to 2.844
-     - 1.383 to 1.878
+     - 2.123 to 2.845
+     - 1.384 to 1.878
      - 0.968 to 1.350
    * - ``clk_bus``
      - 0.461 to 0.544
      - 0.294 to 0.354
      - 0.202 to 0.249
    * - ``clk_reg``
-     - 0.344 to 0.383
-     - 0.220 to 0.254
-     - 0.152 to 0.184
+     - 0.345 to 0.384
+     - 0.221 to 0.254
+     - 0.153 to 0.185
 
-``clk_core``'s spread is 0.10 to 0.21 ns wider than the base's and ``clk_bus`` arrives about 0.25 ns earlier at slow, so a chip built for one revision must check its tree's balance against the other revision's models before swapping them. Its IR figure from the whole sign-off run of run 12 is 0.69% (7.4 mV), on the same feed model as the base's.
+``clk_core``'s spread is 0.10 to 0.21 ns wider than the base's and ``clk_bus`` arrives about 0.25 ns earlier at slow, so a chip built for one revision must check its tree's balance against the other revision's models before swapping them. Its IR figure from the whole sign-off runs of runs 12 and 14 is 0.69% (7.4 mV), on the same feed model as the base's.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~

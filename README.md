@@ -2,9 +2,9 @@
 
 The ranger is the multispectral photon-counting depth and reflectance engine of a SPAD lidar receiver's digital die, in IHP SG13G2 at 120 MHz. It takes photon events on two 16-bit lanes, counts them into eight 512-bin band histograms held in two-port SRAMs, applies the Coates pile-up correction, correlates the weighted band sum with a pulse template, refines the depth over 16 sub-bin phases, fits each band's reflectance and sends one 128-bit result beat per pixel. It also carries the TDC's 72-bit raw-event bus across the block through two register stages on its own clock. The block holds 11 SRAM macros and about 32,000 standard cells.
 
-![Routed layout of run 9](runs/layout.png)
+![Routed layout of run 14](runs/layout.png)
 
-The picture is the routed base revision of run 9 (`runs/index.rst`; `runs/layout_dual.png` is `ranger_dual` of run 12 in the same floorplan): three banks on each of the north and south edges with the pass-through corridor between them, banks 3 and 7 at the east end of the spine 60 um in from the east edge, the pile-up tables west of centre with an 80 um channel between them, and the template beside the corridor.
+The picture is the routed base revision of run 14 (`runs/index.rst`; `runs/layout_dual.png` is `ranger_dual` of run 14 in the same floorplan): three banks on each of the north and south edges with the pass-through corridor between them, banks 3 and 7 at the east end of the spine 60 um in from the east edge, the pile-up tables west of centre with an 80 um channel between them, and the template beside the corridor.
 
 Two revisions are built from one floorplan with identical pin placement. `ranger` is the base revision. `ranger_dual` adds dual return (a second peak outside an exclusion window around the first, its own sub-bin refinement and reflectance fit, and a second 128-bit result beat); its RTL, bench and model changes are patches in `eco/dual_return/` applied to a copy.
 
@@ -12,16 +12,16 @@ Two revisions are built from one floorplan with identical pin placement. `ranger
 
 The RTL is frozen (`TAPS` = 10, RTL unchanged since commit 2a14148), and with it the outline: die 1,712.34 x 1,141.56 um (1.955 mm2), core 1,681.44 x 1,111.32 um.
 
-Both revisions are **signed off**. The whole sign-off run gave SIGNOFF PASS on the routed GDS of each: `ranger` from run 9's layout (30 checks passed, record among them; run 11), rebuilt bit for bit from a clean checkout by `make signoff-base` (run 13, 29 passed there, the locked limits being out of the clone's reach), and `ranger_dual` from run 12's layout (30 passed; frozen outline, ports, pins and pin order among them). The project's own checks passed on both final layouts (check-final, scan flush, four-state, TopMetal2 spacing, the pin-file comparison; the proofs, which read only the RTL, in run 13) except one: the clock pin clearance check fails on both, because `clk_reg` has signal pins one and two tracks away (`signoff/pending`, below). Sign-off reads the kit's own standard-cell Liberty at every corner, as the flow does (run 11).
+Both revisions are **signed off**, and the project's own checks pass on both. The layouts are run 14's: run 9's `ranger` and run 12's `ranger_dual` with `clk_reg`'s pin moved two tracks west by the clock-pin clearance stage and its net routed again, so that two free tracks stand beside every clock pin. `make signoff-base` gave SIGNOFF PASS on `ranger` (29 passed, the locked limits being out of reach of the clone it ran in; its stages before the new one are run 13's clean-checkout build) and `make dual-signoff` on `ranger_dual` (31 passed; lock, frozen outline, ports, pins and pin order, and record among them). Every own check passed on both final layouts: check-final, scan flush, four-state, TopMetal2 spacing, the proofs, the pin-file comparison and the clock pin clearance. Sign-off reads the kit's own standard-cell Liberty at every corner, as the flow does (run 11).
 
-| target | limit | `ranger`, run 9 layout (runs 11 and 13) | `ranger_dual`, run 12 |
+| target | limit | `ranger`, run 14 | `ranger_dual`, run 14 |
 |---|---|---|---|
 | `clk_core` setup, slow corner | 8.333 ns (120 MHz) | +0.044 ns (0 endpoints miss) | +0.018 ns (0 endpoints miss) |
 | setup, typical and fast corners | | +1.665 ns typical, +2.188 ns fast; `shift` +1.025 ns slow | +1.609 ns typical, +2.152 ns fast; `shift` +0.749 ns slow |
 | hold, every corner and mode | 0 | +0.039 ns (fast, both modes) | +0.042 ns (fast, `func`), +0.048 ns (fast, `shift`) |
 | slew and capacitance | Liberty's and the SDC's | no miss | no miss |
 | clock skew, port skew, clock-pin slew at typical | specification | 0.340 ns, 0.160 ns, 139 ps | 0.492 ns, 0.256 ns, 132 ps |
-| DRC (kit deck), LVS, antennas, routing | clean | clean (DRC 0, LVS, antennas, router check 0); stricter antenna deck 0 items (run 9) | clean (DRC 0, LVS, antennas, router check 0); the router's own report keeps 2 markers of the `clk_reg` root's double-spacing rule (below); stricter antenna deck 0 items |
+| DRC (kit deck), LVS, antennas, routing | clean | clean (DRC 0, LVS, antennas, router check 0, no router marker); stricter antenna deck 0 items (run 9's GDS) | clean (DRC 0, LVS, antennas, router check 0, no router marker); stricter antenna deck 0 items (run 12's GDS) |
 | equivalence with synthesis and the RTL, gate-level bench, crossings | pass | pass | pass |
 | static IR drop | 3% per rail | 0.39% (4.2 mV) | 0.69% (7.4 mV) |
 | power at slow_1p08V_125C, workload | | 34.75 mW | 35.33 mW |
@@ -33,17 +33,15 @@ Both revisions are **signed off**. The whole sign-off run gave SIGNOFF PASS on t
 | utilization | 50%, about 54% with dual return | 49.8% at global placement, 61.5% routed | 54.9% at global placement, 67.6% routed |
 | region density at global placement | under 60% (floorplan plan) | 54.9% highest | **63.5%** in the pile-up tables' region (`signoff/pending`) |
 | outline and pins | frozen; both revisions alike | 1,712.34 x 1,141.56 um | equal to the base: sign-off's frozen check and `make dual-pins` (383 lines alike) |
-| clock pins | two free tracks beside each (run 5) | **`clk_reg` fails**: `pt_out[62]` and `pt_out[15]` one and two tracks away on Metal2 | the same pins |
+| clock pins | two free tracks beside each (run 5) | nearest same-layer pin three tracks away or more (`make pin-clearance`) | the same pins |
 | scan chains | 8, balanced within one flop | 489 and 490 flops, flushed on the final netlist | 567 flops each, flushed on the final netlist |
 | TopMetal2 wide-metal spacing | 5 um | no line over 5 um wide | no line over 5 um wide |
 
-The base's layout is run 9's: run 7's database (flow of commit e8617f7 on the frozen RTL) through the ECO stage, then the clock-pin stage with its antenna margin, extraction and GDS of commit 1bc64a6. A fresh clone of commit 70edb36 rebuilt every one of its databases and its GDS bit for bit (run 13), and the trim stage of f74918e leaves it unchanged. Its figures are sign-off's on the kit's Liberty (run 11, `runs/signoff.csv`); run 9's record gives them on the older Liberty that sign-off read before. `ranger_dual`'s layout is run 12's: run 8's routed database (flow of commit c284b04), the ECO stage's first round from run 10 and its rounds 2 and 3, the clock-pin stage and the trim stage of commits a643033 to f74918e. `runs/006-wire-correlation.rst` to `runs/013-clean-checkout.rst` give the diagnosis and the fixes.
+The base's layout is run 14's: run 7's database (flow of commit e8617f7 on the frozen RTL) through the ECO stage, the clock-pin stage with its antenna margin (commit 1bc64a6, run 9), the trim stage (no change) and the clock-pin clearance stage of commit f50b871. A fresh clone of commit 70edb36 rebuilt every database up to the clock-pin stage's and run 9's GDS bit for bit (run 13); run 14 continued that clone. `ranger_dual`'s layout is run 14's: run 8's routed database (flow of commit c284b04), the ECO stage's first round from run 10 and its rounds 2 and 3, the clock-pin stage and the trim stage of commits a643033 to f74918e (run 12), and the clock-pin clearance stage. The figures are sign-off's on the kit's Liberty; `runs/signoff.csv` holds those recorded in runs 11 and 12, which run 14's equal within the record check's 2% (to the precision above, exactly). `runs/006-wire-correlation.rst` to `runs/014-clock-pin-clearance.rst` give the diagnosis and the fixes.
 
-The dual revision's router report keeps two markers where the `clk_reg` root leaves its pin beside `pt_out[62]`: the shapes are 0.28 um apart, over the kit's Metal2 spacing (0.21 um) and under the double spacing of the root's non-default rule. Sign-off's routing check holds such nets to the LEF's spacing and passes them; DRC passes. The cause is the pin placement (`clock_pin_clearance`).
+`signoff run --release` on run 14's layouts, with the flow and sign-off configuration of commit 38b30fb, gave SIGNOFF PASS on `ranger` (30 checks passed, lock and record among them) and on `ranger_dual` (31 passed, lock, frozen and record among them). The command leaves the kit's extra DRC rules out at over 10,000 cells (its note).
 
-`signoff run --release` gave SIGNOFF PASS on `ranger` (run 9's GDS, kit Liberty: 30 checks passed, the record check among them; the command leaves the kit's extra DRC rules out at over 10,000 cells). It gave SIGNOFF PASS on `ranger_dual` too (run 12's GDS: 31 checks passed, record among them, the same note on the extra rules). Both release runs were made with the flow and sign-off configuration of commit 8e1b988, which later commits leave unchanged.
-
-**Release 1.0** is declared on these results, from commit 8e1b988's flow and configuration: both revisions signed off from one floorplan with identical pin placement. Its layouts are run 9's `ranger`, which that flow rebuilds bit for bit from a clean checkout (run 13), and run 12's `ranger_dual`, built stage by stage over runs 8, 10 and 12 and not rebuilt from a clean checkout. It carries the open items below; no sign-off check fails on them, and the project's own clock pin clearance check fails on both revisions.
+**Release 1.1** is declared on these results, from commit 38b30fb's flow and configuration: both revisions signed off from one floorplan with identical pin placement, and every own check passing on both. It replaces release 1.0 (commit 8e1b988, runs 9 and 12), whose `clk_reg` pin stood one and two Metal2 tracks from `pt_out[62]` and `pt_out[15]`; the two releases' pin files differ in that line alone (`clk_reg` at x 888.000 um then, 887.040 um now). Its layouts are run 14's `ranger`, whose stages up to the clock-pin stage a clean checkout rebuilt bit for bit (run 13) and whose last stages ran in that same clone, and run 14's `ranger_dual`, built stage by stage over runs 8, 10, 12 and 14 and not rebuilt from a clean checkout. It carries the open items below.
 
 ## Using it
 
@@ -63,11 +61,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 
 `make signoff` builds both revisions from a clean checkout and runs the whole sign-off of each with the project's own checks:
 
-- `make gds`: synthesis, floorplan, power grid, placement, tie and port buffering, clock trees, global route with repair and antennas, detailed route, the ECO stage (repair on extracted parasitics, reroute and antennas, in up to three rounds), the clock-pin stage (a buffer for each register clock pin over 140 ps at typical, and a diode beside each gate within 10% of an antenna limit), the trim stage (where the extraction after the clock-pin stage misses timing, single size steps on the worst path and a reroute of the touched nets; otherwise nothing), fill, extraction and the GDS stream by `scripts/stream_gds.py`. The ECO and clock-pin stages also route afresh the nets that the router's markers name, up to twice; `ECO_RESUME=N` starts the ECO stage at round N+1 from its own round-N database
+- `make gds`: synthesis, floorplan, power grid, placement, tie and port buffering, clock trees, global route with repair and antennas, detailed route, the ECO stage (repair on extracted parasitics, reroute and antennas, in up to three rounds), the clock-pin stage (a buffer for each register clock pin over 140 ps at typical, and a diode beside each gate within 10% of an antenna limit), the trim stage (where the extraction after the clock-pin stage misses timing, single size steps on the worst path and a reroute of the touched nets; otherwise nothing), the clock-pin clearance stage (a clock pin with another pin of its layer and edge under three tracks away moves to the nearest track with two free tracks on each side, and its net is routed again; otherwise nothing), fill, extraction and the GDS stream by `scripts/stream_gds.py`. The ECO and clock-pin stages also route afresh the nets that the router's markers name, up to twice; `ECO_RESUME=N` starts the ECO stage at round N+1 from its own round-N database
 - `make check-final`, `make scan-flush`, `make four-state`, `make tm2-spacing` and `make proofs` (the formal proofs in `proofs/`, about 12 minutes)
-- `make pin-clearance`, two free tracks beside each clock pin on the final pin file, which fails on both revisions (`clock_pin_clearance` in `signoff/pending`); its failure fails the target after sign-off has run
+- `make pin-clearance`, two free tracks beside each clock pin on the final pin file; its failure fails the target after sign-off has run
 - `signoff run signoff/ranger.toml`, which reads the kit's own standard-cell Liberty at each corner (`[[corner]]`), the files the flow closes on
-- for `ranger_dual`: the patches of `eco/dual_return/` applied to a copy of `rtl/`, `tb/` and `model/`, the same stages in `build/ranger_dual/` starting from the placed base's outline, rows, tracks, macros and pins, the same own checks, the comparison of both revisions' pin files (`make dual-pins`), and `signoff run signoff/ranger_dual.toml`
+- for `ranger_dual`: the patches of `eco/dual_return/` applied to a copy of `rtl/`, `tb/` and `model/`, the same stages in `build/ranger_dual/` starting from the placed base's outline, rows, tracks, macros and pins (the clock-pin clearance stage then moves the same pin as in the base), the same own checks, the comparison of both revisions' pin files (`make dual-pins`), and `signoff run signoff/ranger_dual.toml`
 
 Each stage saves its database in its build folder and reruns only when the content of its inputs changes. The thread count is part of that content and is 8 for every recorded run.
 
@@ -100,7 +98,6 @@ The functional SDC sets no limit on clock slew, so there is no clock-slew script
 
 `signoff/pending` lists every item that is not met, with its figure and cause:
 
-- `clock_pin_clearance`: `clk_reg`'s Metal2 pin has `pt_out[62]` one track away (0.48 um) and `pt_out[15]` two (0.96 um), where two free tracks need 1.44 um (`make pin-clearance`, both revisions). The placement's 2 um exclusion around clock pins does not bind the pass-through outputs, which follow their mirrored inputs. The base routed clean beside it; `ranger_dual`'s router keeps two double-spacing markers there. The pins are frozen, so a fix needs a new base placement and a new layout of both revisions (one attempt: the exclusion).
 - `dual_region_density`: the pile-up tables' region of `ranger_dual`'s placement is at 63.5% against the floorplan plan's 60%. At the revision's cell area the placer's own minimum feasible density is 0.614, above its 0.56 target, so it placed at 0.62 (one attempt).
 
 Open, and not in `signoff/pending` because no check of either kind fails on it:
@@ -118,5 +115,6 @@ Known weaknesses that no check fails on:
 - The scan flush runs without delays, so it shows the chains' order and length but not their timing.
 - The hand-off timing models hold no derates, and the SDC views serve the block's own timing.
 - `ranger_dual`'s clock skew is 0.492 ns (port skew 0.256 ns) against the base's 0.340 ns; sign-off's clock checks pass it, but its tree was not examined for the cause.
+- The placement stage's 2 um exclusion around the clock pins does not bind the mirrored pass-through outputs, so a fresh placement puts `pt_out[62]` and `pt_out[15]` beside `clk_reg` again; the clock-pin clearance stage moves `clk_reg` only after routing, with one net routed again. Fixing the placement itself would change the base's placement and every later stage of both revisions.
 - The trim stage repairs setup only, by single size steps on the worst path; a hold miss after the clock-pin stage would stop no stage and show only in the final report and sign-off.
 - `ECO_RESUME` relies on each ECO round giving the same database at a fixed thread count, as the base's rebuild showed for every stage; the resumed round 1 of run 12 gave the same extracted figures as run 10's, which is all that was compared.
