@@ -96,6 +96,30 @@ Sign-off
 
 The record check passed on both against ``runs/signoff.csv``, which keeps the figures recorded in runs 11 and 12 (all within the check's 2%; ``ranger_dual``'s hold slack reads 0.042052 ns here against 0.042063 recorded).
 
+``ranger_dual``'s clock skew
+----------------------------
+
+Sign-off gives ``ranger_dual`` 0.492 ns of clock skew against the base's 0.340 ns. ``scripts/clock_arrivals.tcl`` on both final layouts of this run (slow corner, ``final_slow.spef``, arrival at each ``clk_core`` register and macro clock pin):
+
+.. code-block:: text
+
+                            ranger                        ranger_dual
+   branch                   pins    min    mean   max     pins    min    mean   max
+   free registers           1226   2.671  2.839  2.918    1234   2.703  2.876  3.031
+   macro clock pins           19   2.891  2.996  3.111      19   2.868  3.053  3.317
+   u_bank[0] registers       117   2.960  2.967  2.973     117   3.120  3.131  3.137
+   u_bank[1] registers       117   2.953  2.966  2.981     117   3.095  3.100  3.108
+   u_bank[2] registers       117   2.914  2.926  2.939     117   2.780  2.801  2.816
+   u_bank[3] registers       117   2.827  2.840  2.850     117   2.842  2.855  2.870
+   u_bank[4] registers       117   2.966  2.976  2.983     117   2.890  2.907  2.917
+   u_bank[5] registers       117   2.947  2.958  2.993     117   2.854  2.866  2.893
+   u_bank[6] registers       117   2.801  2.817  2.825     117   2.829  2.849  2.875
+   u_bank[7] registers       117   2.803  2.822  2.835     117   2.801  2.813  2.832
+   u_search registers       1548   2.633  2.816  2.990    2162   2.616  2.825  3.064
+   all registers            3710   2.633  2.847  2.993    4332   2.616  2.859  3.137
+
+The wider spread comes from banks 0 and 1, whose registers arrive 0.19 to 0.34 ns after those of banks 2 to 7, and from the search unit's larger gated branch (2,162 registers with dual return, spread 0.45 ns). Traced from one register of each bank back to the port (a throwaway OpenROAD script over the same files, not committed): the west half of the top tree, which feeds banks 0 and 1, starts with a chain of nine ``sg13g2_buf_16`` balancing buffers beside the root (``delaybuf_81`` to ``delaybuf_89``, 0.92 ns from 0.52 to 1.44 ns) and two more on the way west; banks 0 and 1 reach their clock gates at 2.53 and 2.50 ns against 2.21 and 2.25 ns for banks 2 and 7, and their gated trees have one level more (a splitting buffer). Which sinks the tree builder balanced the west half against was not traced. Sign-off's clock checks pass the revision. As in the base, the macros are clocked after the registers on average (3.053 against 2.859 ns mean), not balanced or slightly early as the specification plans; this run does not change the tree.
+
 Release
 -------
 

@@ -114,7 +114,7 @@ Known weaknesses that no check fails on:
 - The shift SDC's hold exception on the register-port captures rests on the scan flop's function (with `scan_en` high it takes SCD), which the scan flush exercises on every chain. No assertion checks those D pins in shift mode.
 - The scan flush runs without delays, so it shows the chains' order and length but not their timing.
 - The hand-off timing models hold no derates, and the SDC views serve the block's own timing.
-- `ranger_dual`'s clock skew is 0.492 ns (port skew 0.256 ns) against the base's 0.340 ns; sign-off's clock checks pass it, but its tree was not examined for the cause.
+- `ranger_dual`'s clock skew is 0.492 ns (port skew 0.256 ns) against the base's 0.340 ns; sign-off's clock checks pass it. Banks 0 and 1 are clocked 0.19 to 0.34 ns after banks 2 to 7, behind a chain of balancing buffers in the west half of the tree, and the search unit's larger gated branch spreads 0.45 ns (`runs/014-clock-pin-clearance.rst`); why the tree builder balanced the west half so was not traced.
 - The placement stage's 2 um exclusion around the clock pins does not bind the mirrored pass-through outputs, so a fresh placement puts `pt_out[62]` and `pt_out[15]` beside `clk_reg` again; the clock-pin clearance stage moves `clk_reg` only after routing, with one net routed again. Fixing the placement itself would change the base's placement and every later stage of both revisions.
 - The trim stage repairs setup only, by single size steps on the worst path; a hold miss after the clock-pin stage would stop no stage and show only in the final report and sign-off.
 - `ECO_RESUME` relies on each ECO round giving the same database at a fixed thread count, as the base's rebuild showed for every stage; the resumed round 1 of run 12 gave the same extracted figures as run 10's, which is all that was compared.
