@@ -132,9 +132,13 @@ Release
 
 Both with the note ``the kit's extra rules were not run: this is a release of over 10,000 cells``. Release 1.1 is declared on these results (README).
 
+Stricter antenna deck
+---------------------
+
+``make antenna-strict`` (8 threads, 15 and 13 minutes) on both GDS files of this run, ``ANTENNA_DIR=build/antenna_dual`` for ``ranger_dual``: ``antenna items 0`` on both.
+
 What was not done
 -----------------
 
 - The placement's exclusion still does not bind mirrored pins: a fresh placement puts ``clk_reg`` beside the pass-through outputs again, and the new stage moves it after routing. Fixing the cause in ``flow/place.tcl`` changes the base's placement and every stage after it in both revisions.
-- The stricter antenna deck (``make antenna-strict``) was not run on these GDS files; the one rerouted net ends at a clock buffer's input.
 - ``make signoff`` for ``ranger_dual`` from a clean checkout: see run 15.

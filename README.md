@@ -21,7 +21,7 @@ Both revisions are **signed off**, and the project's own checks pass on both. Th
 | hold, every corner and mode | 0 | +0.039 ns (fast, both modes) | +0.042 ns (fast, `func`), +0.048 ns (fast, `shift`) |
 | slew and capacitance | Liberty's and the SDC's | no miss | no miss |
 | clock skew, port skew, clock-pin slew at typical | specification | 0.340 ns, 0.160 ns, 139 ps | 0.492 ns, 0.256 ns, 132 ps |
-| DRC (kit deck), LVS, antennas, routing | clean | clean (DRC 0, LVS, antennas, router check 0, no router marker); stricter antenna deck 0 items (run 9's GDS) | clean (DRC 0, LVS, antennas, router check 0, no router marker); stricter antenna deck 0 items (run 12's GDS) |
+| DRC (kit deck), LVS, antennas, routing | clean | clean (DRC 0, LVS, antennas, router check 0, no router marker); stricter antenna deck 0 items (run 14's GDS) | clean (DRC 0, LVS, antennas, router check 0, no router marker); stricter antenna deck 0 items (run 14's GDS) |
 | equivalence with synthesis and the RTL, gate-level bench, crossings | pass | pass | pass |
 | static IR drop | 3% per rail | 0.39% (4.2 mV) | 0.69% (7.4 mV) |
 | power at slow_1p08V_125C, workload | | 34.75 mW | 35.33 mW |
@@ -73,7 +73,7 @@ Other targets:
 
 - `make views` builds the hand-off views of both revisions (`doc/integration.rst`).
 - `make correlate` fits the layer resistance and capacitance of `flow/layer_rc.tcl` to the extraction of the routed base (`runs/006-wire-correlation.rst`).
-- `make antenna-strict` runs a stricter copy of the kit's antenna deck (a driver counts only where a lower layer joins it) on the final GDS, outside CI; on run 9's GDS and on run 12's (`BUILD_DIR=build/ranger_dual ANTENNA_DIR=build/antenna_dual`) it reported nothing.
+- `make antenna-strict` runs a stricter copy of the kit's antenna deck (a driver counts only where a lower layer joins it) on the final GDS, outside CI; on run 14's GDS of each revision (`BUILD_DIR=build/ranger_dual ANTENNA_DIR=build/antenna_dual` for `ranger_dual`) it reported nothing, as on runs 9 and 12.
 - `make check-floorplan-fault`, `make scan-flush-fault`, `make tm2-spacing-fault`, `make pin-compare-fault`, `make pin-clearance-fault` and `make dual-check-floorplan-fault` show the project's own checks failing on a bad input.
 
 The functional SDC sets no limit on clock slew, so there is no clock-slew script of the project's own.
