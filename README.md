@@ -12,7 +12,7 @@ Two revisions are built from one floorplan with identical pin placement. `ranger
 
 The RTL is frozen (`TAPS` = 10, RTL unchanged since commit 2a14148), and with it the outline: die 1,712.34 x 1,141.56 um (1.955 mm2), core 1,681.44 x 1,111.32 um.
 
-Both revisions are **signed off**, and the project's own checks pass on both. The layouts are run 14's: run 9's `ranger` and run 12's `ranger_dual` with `clk_reg`'s pin moved two tracks west by the clock-pin clearance stage and its net routed again, so that two free tracks stand beside every clock pin. `make signoff-base` gave SIGNOFF PASS on `ranger` (29 passed, the locked limits being out of reach of the clone it ran in; its stages before the new one are run 13's clean-checkout build) and `make dual-signoff` on `ranger_dual` (31 passed; lock, frozen outline, ports, pins and pin order, and record among them). Every own check passed on both final layouts: check-final, scan flush, four-state, TopMetal2 spacing, the proofs, the pin-file comparison and the clock pin clearance. Sign-off reads the kit's own standard-cell Liberty at every corner, as the flow does (run 11).
+Both revisions are **signed off**, and the project's own checks pass on both. The layouts are run 14's: run 9's `ranger` and run 12's `ranger_dual` with `clk_reg`'s pin moved two tracks west by the clock-pin clearance stage and its net routed again, so that two free tracks stand beside every clock pin. `make signoff-base` gave SIGNOFF PASS on `ranger` (29 passed, the locked limits being out of reach of the clone it ran in; its stages before the new one are run 13's clean-checkout build) and `make dual-signoff` on `ranger_dual` (31 passed; lock, frozen outline, ports, pins and pin order, and record among them). Every own check passed on both final layouts: check-final, scan flush, four-state, TopMetal2 spacing and the clock pin clearance on each, the comparison of the two pin files, and the proofs, which read only the base's RTL. Sign-off reads the kit's own standard-cell Liberty at every corner, as the flow does (run 11).
 
 | target | limit | `ranger`, run 14 | `ranger_dual`, run 14 |
 |---|---|---|---|
