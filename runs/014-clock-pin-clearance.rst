@@ -141,4 +141,4 @@ What was not done
 -----------------
 
 - The placement's exclusion still does not bind mirrored pins: a fresh placement puts ``clk_reg`` beside the pass-through outputs again, and the new stage moves it after routing. Fixing the cause in ``flow/place.tcl`` changes the base's placement and every stage after it in both revisions.
-- ``make signoff`` for ``ranger_dual`` from a clean checkout: see run 15.
+- ``make signoff`` for ``ranger_dual`` from a clean checkout: see run 16 (unfinished); run 15 rebuilt this run's base from a fresh clone bit for bit.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is setup slack of ``clk_core`` at the slow corner with 5% derates and 0.25 ns uncertainty. Runs 1 to 3 read it after a trial ``repair_design`` on the globally placed design, run 4 after the clock tree, and runs 5, 7, 9 and 11 to 14 from the sign-off command on the extracted layout (runs 11 to 13 with the kit's Liberty, the earlier ones with the flow platform's older copy). From run 6 on, TNS is read in the same analysis as WNS. Area is the die.
+Each row is one run of the flow. Slack is setup slack of ``clk_core`` at the slow corner with 5% derates and 0.25 ns uncertainty. Runs 1 to 3 read it after a trial ``repair_design`` on the globally placed design, run 4 after the clock tree, and runs 5, 7, 9 and 11 to 15 from the sign-off command on the extracted layout (runs 11 to 13 with the kit's Liberty, the earlier ones with the flow platform's older copy). From run 6 on, TNS is read in the same analysis as WNS. Area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +157,26 @@ Each row is one run of the flow. Slack is setup slack of ``clk_core`` at the slo
      - clean, no router marker
      - 1,712.3 x 1,141.6
      - ``014-clock-pin-clearance.rst``
+   * - 15
+     - ``ranger``, ``make signoff-base`` on a fresh clone of commit ed30ba7 (release 1.1's flow), 8 threads
+     - every stage, own checks, whole sign-off run
+     - +0.044
+     - 0
+     - +0.039 (fast, both modes)
+     - 0
+     - clean, no router marker
+     - 1,712.3 x 1,141.6
+     - ``015-clean-release.rst``
+   * - 16
+     - ``ranger_dual``, ``make dual-gds`` in run 13's clone from an empty build folder, 8 threads
+     - ECO stage's first round (unfinished)
+     - not reached
+     - not reached
+     - not reached
+     - 0 (global route, as run 8)
+     - not reached
+     - 1,712.3 x 1,141.6
+     - ``016-dual-clean-checkout.rst``
 
 ``place.png`` is the placement of run 3, drawn by ``scripts/layout_picture.py`` from ``build/ranger/place.def``, ``layout.png`` the routed layout of run 14, drawn from ``build/ranger/final.def``, and ``layout_dual.png`` that of run 14, from ``build/ranger_dual/final.def``. Drawn again from run 14's DEF files, both pictures came out byte for byte as those of runs 9 and 12: the moved pin and its rerouted net are below a pixel's 1.9 um.
 

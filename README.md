@@ -12,7 +12,7 @@ Two revisions are built from one floorplan with identical pin placement. `ranger
 
 The RTL is frozen (`TAPS` = 10, RTL unchanged since commit 2a14148), and with it the outline: die 1,712.34 x 1,141.56 um (1.955 mm2), core 1,681.44 x 1,111.32 um.
 
-Both revisions are **signed off**, and the project's own checks pass on both. The layouts are run 14's: run 9's `ranger` and run 12's `ranger_dual` with `clk_reg`'s pin moved two tracks west by the clock-pin clearance stage and its net routed again, so that two free tracks stand beside every clock pin. `make signoff-base` gave SIGNOFF PASS on `ranger` (29 passed, the locked limits being out of reach of the clone it ran in; its stages before the new one are run 13's clean-checkout build) and `make dual-signoff` on `ranger_dual` (31 passed; lock, frozen outline, ports, pins and pin order, and record among them). Every own check passed on both final layouts: check-final, scan flush, four-state, TopMetal2 spacing and the clock pin clearance on each, the comparison of the two pin files, and the proofs, which read only the base's RTL. Sign-off reads the kit's own standard-cell Liberty at every corner, as the flow does (run 11).
+Both revisions are **signed off**, and the project's own checks pass on both. The layouts are run 14's: run 9's `ranger` and run 12's `ranger_dual` with `clk_reg`'s pin moved two tracks west by the clock-pin clearance stage and its net routed again, so that two free tracks stand beside every clock pin. `make signoff-base` gave SIGNOFF PASS on `ranger` (29 passed, the locked limits being out of reach of the clone it ran in), in run 14 and again on a fresh clone of the release's flow (run 15), and `make dual-signoff` on `ranger_dual` (31 passed; lock, frozen outline, ports, pins and pin order, and record among them). Every own check passed on both final layouts: check-final, scan flush, four-state, TopMetal2 spacing and the clock pin clearance on each, the comparison of the two pin files, and the proofs, which read only the base's RTL. Sign-off reads the kit's own standard-cell Liberty at every corner, as the flow does (run 11).
 
 | target | limit | `ranger`, run 14 | `ranger_dual`, run 14 |
 |---|---|---|---|
@@ -37,11 +37,11 @@ Both revisions are **signed off**, and the project's own checks pass on both. Th
 | scan chains | 8, balanced within one flop | 489 and 490 flops, flushed on the final netlist | 567 flops each, flushed on the final netlist |
 | TopMetal2 wide-metal spacing | 5 um | no line over 5 um wide | no line over 5 um wide |
 
-The base's layout is run 14's: run 7's database (flow of commit e8617f7 on the frozen RTL) through the ECO stage, the clock-pin stage with its antenna margin (commit 1bc64a6, run 9), the trim stage (no change) and the clock-pin clearance stage of commit f50b871. A fresh clone of commit 70edb36 rebuilt every database up to the clock-pin stage's and run 9's GDS bit for bit (run 13); run 14 continued that clone. `ranger_dual`'s layout is run 14's: run 8's routed database (flow of commit c284b04), the ECO stage's first round from run 10 and its rounds 2 and 3, the clock-pin stage and the trim stage of commits a643033 to f74918e (run 12), and the clock-pin clearance stage. The figures are sign-off's on the kit's Liberty; `runs/signoff.csv` holds those recorded in runs 11 and 12, which run 14's equal within the record check's 2% (to the precision above, exactly). `runs/006-wire-correlation.rst` to `runs/014-clock-pin-clearance.rst` give the diagnosis and the fixes.
+The base's layout is run 14's: run 7's database (flow of commit e8617f7 on the frozen RTL) through the ECO stage, the clock-pin stage with its antenna margin (commit 1bc64a6, run 9), the trim stage (no change) and the clock-pin clearance stage of commit f50b871. A fresh clone of commit 70edb36 rebuilt every database up to the clock-pin stage's and run 9's GDS bit for bit (run 13), run 14 continued that clone, and a fresh clone of commit ed30ba7, with release 1.1's flow, rebuilt every database of run 14 and its GDS bit for bit and signed it off (`make signoff-base`, run 15). `ranger_dual`'s layout is run 14's: run 8's routed database (flow of commit c284b04), the ECO stage's first round from run 10 and its rounds 2 and 3, the clock-pin stage and the trim stage of commits a643033 to f74918e (run 12), and the clock-pin clearance stage. The figures are sign-off's on the kit's Liberty; `runs/signoff.csv` holds those recorded in runs 11 and 12, which run 14's equal within the record check's 2% (to the precision above, exactly). `runs/006-wire-correlation.rst` to `runs/016-dual-clean-checkout.rst` give the diagnosis, the fixes and the clean-checkout runs.
 
 `signoff run --release` on run 14's layouts, with the flow and sign-off configuration of commit 38b30fb, gave SIGNOFF PASS on `ranger` (30 checks passed, lock and record among them) and on `ranger_dual` (31 passed, lock, frozen and record among them). The command leaves the kit's extra DRC rules out at over 10,000 cells (its note).
 
-**Release 1.1** is declared on these results, from commit 38b30fb's flow and configuration: both revisions signed off from one floorplan with identical pin placement, and every own check passing on both. It replaces release 1.0 (commit 8e1b988, runs 9 and 12), whose `clk_reg` pin stood one and two Metal2 tracks from `pt_out[62]` and `pt_out[15]`; the two releases' pin files differ in that line alone (`clk_reg` at x 888.000 um then, 887.040 um now). Its layouts are run 14's `ranger`, whose stages up to the clock-pin stage a clean checkout rebuilt bit for bit (run 13) and whose last stages ran in that same clone, and run 14's `ranger_dual`, built stage by stage over runs 8, 10, 12 and 14 and not rebuilt from a clean checkout. It carries the open items below.
+**Release 1.1** is declared on these results, from commit 38b30fb's flow and configuration: both revisions signed off from one floorplan with identical pin placement, and every own check passing on both. It replaces release 1.0 (commit 8e1b988, runs 9 and 12), whose `clk_reg` pin stood one and two Metal2 tracks from `pt_out[62]` and `pt_out[15]`; the two releases' pin files differ in that line alone (`clk_reg` at x 888.000 um then, 887.040 um now). Its layouts are run 14's `ranger`, which release 1.1's flow rebuilds bit for bit from a clean checkout (run 15), and run 14's `ranger_dual`, built stage by stage over runs 8, 10, 12 and 14 and not rebuilt from a clean checkout. It carries the open items below.
 
 ## Using it
 
@@ -102,7 +102,7 @@ The functional SDC sets no limit on clock slew, so there is no clock-slew script
 
 Open, and not in `signoff/pending` because no check of either kind fails on it:
 
-- `make signoff` for both revisions was not run from a clean checkout. The base's `make signoff-base` was (run 13); `ranger_dual`'s stages take about ten hours here, and its layout was built stage by stage over runs 8, 10 and 12 with the flow's commits of the time, the ECO stage resumed at round 2 from run 10's round-1 database (`ECO_RESUME=1`). That a clean build reproduces run 12's database is expected from the base's bit-for-bit rebuild, not shown.
+- `make signoff` for both revisions was not run from one clean checkout. The base's `make signoff-base` was, on a fresh clone of the release's flow (run 15: every database bit for bit run 14's, SIGNOFF PASS, every own check passing). `ranger_dual` from a clean checkout (run 16) reproduced run 8's databases bit for bit up to detailed routing and was in its ECO stage when this session's work was committed; its stages take about ten hours here. Its released layout was built stage by stage over runs 8, 10, 12 and 14, the ECO stage resumed at round 2 from run 10's round-1 database (`ECO_RESUME=1`).
 
 Known weaknesses that no check fails on:
 
