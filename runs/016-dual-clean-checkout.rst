@@ -16,7 +16,7 @@ Every database it finished is bit for bit the one in ``build/ranger_dual`` that 
 
 The ECO stage's reading of the routed database's extraction equals the one in ``build/ranger_dual`` (``eco_before.rpt`` alike: ``clk_core`` -1.233 ns at slow), and its first round started at 22:29.
 
-At 02:20, when this record was written, the first round was in the second of its router-marker retries (the route after its antenna repair left markers naming 14 nets, the first retry 15); no round database had been written. The round procedure now includes those retries (commit a643033), which run 10's first round did not have, so this round's database need not equal run 10's even though the round's edits start from the same database.
+At 02:10, when this record was written, the first round was in the second of its router-marker retries (the route after its antenna repair left markers naming 14 nets, the first retry 15); no round database had been written. The round procedure now includes those retries (commit a643033), which run 10's first round did not have, so this round's database need not equal run 10's even though the round's edits start from the same database.
 
 What was not done
 -----------------
