@@ -28,12 +28,15 @@ EAST_CHANNEL := 60
 SIGNAL_LAYERS := Metal2-Metal5
 
 # PLACEMENT
+# PLACE_ARGS are further options of the final global placement. The base
+# revision takes none; the dual-return revision sets its own (flow/dual.mk).
 PLACE_DENSITY := 0.56
+PLACE_ARGS :=
 FUNC_SDC := sdc/ranger_func.sdc
 
 export THREADS TAPS RTL_FILES BUILD_DIR CLOCK_PERIOD
 export UTILIZATION ASPECT CORE_MARGIN CORRIDOR MACRO_GAP MACRO_HALO BANK_STRIP TABLE_CHANNEL EAST_CHANNEL SIGNAL_LAYERS
-export PLACE_DENSITY FUNC_SDC FROZEN_DEF FROZEN_PINS
+export PLACE_DENSITY PLACE_ARGS FUNC_SDC FROZEN_DEF FROZEN_PINS
 
 .PHONY: correlate antenna-strict proofs signoff-base all synth floorplan pdn place resize cts grt route eco clockfix trim pinclear final gds scan-flush scan-flush-fault tm2-spacing tm2-spacing-fault check-final place-netlist signoff check-floorplan check-floorplan-fault four-state ci clean FORCE
 all: place
@@ -72,7 +75,7 @@ $(STAMP_DIR)/pdn: $(BUILD_DIR)/floorplan.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/pdn.tcl,THREADS=$(THREADS))
 
 $(STAMP_DIR)/place: $(BUILD_DIR)/pdn.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/corners.tcl flow/layer_rc.tcl flow/place.tcl flow/pins.tcl flow/scan.tcl flow/report.tcl $(FUNC_SDC),$(PLACE_DENSITY) $(BANK_STRIP) THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/corners.tcl flow/layer_rc.tcl flow/place.tcl flow/pins.tcl flow/scan.tcl flow/report.tcl $(FUNC_SDC),$(PLACE_DENSITY) $(BANK_STRIP) PLACE_ARGS=$(PLACE_ARGS) THREADS=$(THREADS))
 
 $(STAMP_DIR)/resize: $(BUILD_DIR)/place.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/corners.tcl flow/layer_rc.tcl flow/resize.tcl flow/report.tcl flow/stage_report.tcl $(FUNC_SDC),THREADS=$(THREADS))

@@ -66,7 +66,12 @@ if {![info exists ::env(FROZEN_PINS)] || $::env(FROZEN_PINS) eq ""} {
     -min_distance 1 -min_distance_in_tracks {*}$excluded
 }
 
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
+# Further options of this placement, for one revision only (PLACE_ARGS).
+set place_args {}
+if {[info exists ::env(PLACE_ARGS)]} {
+  set place_args $::env(PLACE_ARGS)
+}
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) {*}$place_args
 
 write_db $out/place.odb
 write_def $out/place.def
