@@ -89,7 +89,7 @@ We hand over the views below for each revision. ``make views-one`` writes them f
      - ``ranger_pins.txt``
      - ``make pin-file`` on the final database
 
-The kit has one set of OpenRCX rules, so one extraction serves all three corners. The slow and fast SPEF files carry it with the capacitance unit scaled by 1.12 and 0.88, as the block's sign-off times those corners, and the typical file as extracted. Each timing model is written in a session that loads only its own corner's Liberty files of cells and SRAMs, so that no arc can take its figures from another corner. The session reads the extracted SPEF and the model constraints, and times the clock trees as built. The model constraints drive no port and load no port. With the driving cell, the model writer adds the delay of that driver at every input, the clock ports included, to the arcs (up to 0.29 ns at the slow corner). With the loads, it gives ``res_ready`` the 30 fF outside load as its own capacitance (0.0357 pF against 0.0057 pF). The port delays and derates of the SDC are set aside by the model writer itself.
+The kit has one set of OpenRCX rules, so one extraction serves all three corners. The slow and fast SPEF files carry it with the capacitance unit scaled by 1.12 and 0.88, as the block's sign-off times those corners, and the typical file as extracted. Each timing model is written in a session that loads only its own corner's Liberty files of cells and SRAMs, so that no arc can take its figures from another corner. ``make views-one`` then compares the three models' clock-to-output tables (``scripts/model_corners.py``): each of the 456 tables must be present in all three, and each value must be smaller at the fast corner than at the typical and smaller at the typical than at the slow. Both revisions' models pass; at the smallest load the fast delay is at most 0.465 of the slow one. ``make model-corners-fault`` shows the comparison failing when the slow model stands in for the fast one. The session reads the extracted SPEF and the model constraints, and times the clock trees as built. The model constraints drive no port and load no port. With the driving cell, the model writer adds the delay of that driver at every input, the clock ports included, to the arcs (up to 0.29 ns at the slow corner). With the loads, it gives ``res_ready`` the 30 fF outside load as its own capacitance (0.0357 pF against 0.0057 pF). The port delays and derates of the SDC are set aside by the model writer itself.
 
 The views of the run 14 layout of ``ranger`` contain:
 

@@ -17,9 +17,12 @@ VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_BASE)_$(corner).lib)
 VIEW_FILES := $(VIEW_BASE).gds $(VIEW_BASE).v $(VIEW_BASE).lef $(VIEW_SPEFS) $(VIEW_LIBS) \
 	$(VIEW_BASE)_func.sdc $(VIEW_BASE)_shift.sdc $(VIEW_BASE)_model.sdc $(VIEW_BASE)_pins.txt
 
-.PHONY: views-one pin-file pin-compare pin-compare-fault
+.PHONY: views-one model-corners-fault pin-file pin-compare pin-compare-fault
 
 # Each view is read back: the LEF in OpenROAD and every Liberty file in OpenSTA.
+# Every clock-to-output delay of the timing models must fall from the slow
+# model to the typical and to the fast one (scripts/model_corners.py), which
+# a model written with another corner's delays fails.
 views-one: $(VIEW_FILES)
 	{ echo 'read_lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef'; \
 	  echo 'read_lef $(VIEW_BASE).lef'; \
@@ -33,6 +36,7 @@ views-one: $(VIEW_FILES)
 	done > $(VIEW_OUT)/logs/read_liberty.tcl
 	sta -no_init -no_splash -exit $(VIEW_OUT)/logs/read_liberty.tcl > $(VIEW_OUT)/logs/read_liberty.log 2>&1 || { cat $(VIEW_OUT)/logs/read_liberty.log; exit 1; }
 	! grep -i 'warning\|error' $(VIEW_OUT)/logs/read_lef.log $(VIEW_OUT)/logs/read_liberty.log
+	python3 scripts/model_corners.py $(VIEW_BASE)_slow.lib $(VIEW_BASE)_typical.lib $(VIEW_BASE)_fast.lib > $(VIEW_OUT)/logs/model_corners.log || { cat $(VIEW_OUT)/logs/model_corners.log; exit 1; }
 	grep -h '^views\|^model\|^lef\|^liberty' $(VIEW_OUT)/logs/*.log
 
 $(VIEW_DB_STAMP): FORCE
@@ -71,6 +75,12 @@ $(VIEW_BASE)_model.sdc: $(VIEW_FUNC_SDC) flow/views.mk
 # One OpenROAD session a corner, each with only its own Liberty files.
 $(VIEW_BASE)_%.lib: $(VIEW_BASE)_%.spef $(VIEW_BASE)_model.sdc flow/timing_model.tcl flow/setup.tcl
 	VIEW_CORNER=$* $(VIEW_ENV) $(OPENROAD) flow/timing_model.tcl > $(VIEW_OUT)/logs/model_$*.log 2>&1 || { tail -20 $(VIEW_OUT)/logs/model_$*.log; exit 1; }
+
+# The comparison must fail when the slow model stands in for the fast one.
+model-corners-fault: $(VIEW_LIBS)
+	! python3 scripts/model_corners.py $(VIEW_BASE)_slow.lib $(VIEW_BASE)_typical.lib $(VIEW_BASE)_slow.lib > $(VIEW_OUT)/logs/model_corners_fault.log
+	grep -q '^FAIL .* fast ' $(VIEW_OUT)/logs/model_corners_fault.log
+	tail -n 1 $(VIEW_OUT)/logs/model_corners_fault.log
 
 # PIN PLACEMENT
 pin-file: $(VIEW_BUILD)/pins.txt
