@@ -18,8 +18,13 @@ The ECO stage's reading of the routed database's extraction equals the one in ``
 
 At 02:10, when this record was written, the first round was in the second of its router-marker retries (the route after its antenna repair left markers naming 14 nets, the first retry 15); no round database had been written. The round procedure now includes those retries (commit a643033), which run 10's first round did not have, so this round's database need not equal run 10's even though the round's edits start from the same database.
 
+Stopped
+-------
+
+The stop of the session ended the first round. In the next session the clone was brought to commit bd79f97 and ``make THREADS=8 dual-signoff`` started the ECO stage again from ``route.odb`` at 02:39 (no round database had been written). Its extraction again equalled run 8's. It was stopped at 03:05, in its first round, because commit 926bdbf places the revision anew (run 17), which makes every database from placement on out of date.
+
 What was not done
 -----------------
 
-- The run did not finish in this session: the ECO stage's rounds, the clock-pin, trim and clock-pin clearance stages, the final stage, the GDS, the own checks and sign-off of ``ranger_dual`` from a clean checkout are still to run. Its databases stay in the clone's build folder, so that ``make signoff`` there, after the clone is brought to the current commit, resumes at the first stage without a database.
+- The run did not finish: the ECO stage's rounds, the clock-pin, trim and clock-pin clearance stages, the final stage, the GDS, the own checks and sign-off of ``ranger_dual`` from a clean checkout are still to run. Run 17 carries on in the same clone from a new placement.
 - So ``make signoff`` for both revisions from one clean checkout is still not shown. ``ranger_dual``'s released layout is run 14's, whose ECO rounds were built over runs 10 and 12 (round 2 resumed from run 10's round-1 database).

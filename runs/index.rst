@@ -169,7 +169,7 @@ Each row is one run of the flow. Slack is setup slack of ``clk_core`` at the slo
      - ``015-clean-release.rst``
    * - 16
      - ``ranger_dual``, ``make dual-gds`` in run 13's clone from an empty build folder, 8 threads
-     - ECO stage's first round (unfinished)
+     - ECO stage's first round (stopped, superseded by run 17)
      - not reached
      - not reached
      - not reached
@@ -177,6 +177,16 @@ Each row is one run of the flow. Slack is setup slack of ``clk_core`` at the slo
      - not reached
      - 1,712.3 x 1,141.6
      - ``016-dual-clean-checkout.rst``
+   * - 17
+     - ``ranger_dual`` placed without pin-density inflation (commit 926bdbf), ``make dual-signoff`` in run 13's clone, 8 threads
+     - detailed route (running when recorded)
+     - -0.083 (global route, after repair)
+     - -0.193 (global route)
+     - +0.073 (fast, global route)
+     - 0
+     - not reached
+     - 1,712.3 x 1,141.6
+     - ``017-dual-placement-density.rst``
 
 ``place.png`` is the placement of run 3, drawn by ``scripts/layout_picture.py`` from ``build/ranger/place.def``, ``layout.png`` the routed layout of run 14, drawn from ``build/ranger/final.def``, and ``layout_dual.png`` that of run 14, from ``build/ranger_dual/final.def``. Drawn again from run 14's DEF files, both pictures came out byte for byte as those of runs 9 and 12: the moved pin and its rerouted net are below a pixel's 1.9 um.
 

@@ -1,0 +1,108 @@
+Run 17: ``ranger_dual`` placed under 60% in every region, from a clean checkout
+==============================================================================
+
+Run 17 places ``ranger_dual`` without the placer's pin-density inflation, so that no region of its global placement is at 60% density or more (the floorplan plan, section "Floorplan"; the design review's finding on centre congestion), and builds the revision from that placement on in the clone of run 13, which is a clean checkout. It replaces run 16, whose placement was run 8's.
+
+Cause
+-----
+
+Run 8's placement (``build/ranger_dual/place.log``, final global placement):
+
+.. code-block:: text
+
+   [INFO GPL-0018] Movable instances area:     618303.803 um^2
+   [INFO GPL-0035] Pin density area adjust:     46437.583 um^2
+   [WARNING GPL-0302] Target density 0.5600 is too low for the available free area.
+   Automatically adjusting to uniform density 0.6200.
+   [INFO GPL-1003] Available Free Area         1007202.4704
+
+The placer adds area to each cell for the density of its pins, 46,438 um2 in all, so its cells count 618,304 um2 against 571,866 um2 of cells, over 1,007,202 um2 of free area: 0.614. It therefore raised its target from the flow's 0.56 to 0.62 and filled every region it could to that. By the cells' own area, as the floorplan check counts, full regions read 56 to 59%. The one at 63.5%, spine region 2,1 (x 436 to 646 um, y 485 to 655 um), is mostly the 80 um channel between the two pile-up tables. It holds 3,937 um2 of the pile-up unit's cells and 1,969 um2 of the search unit's, against 2,794 and 635 um2 in the base's placement: the larger search unit spills west into the channel, which the placer then filled past its target. The base's cells (with the inflation) need only 0.557, under its target of 0.56, and its densest region is 54.9%.
+
+Attempts
+--------
+
+Each attempt is the placement stage of ``flow/place.tcl`` with one more option on the final global placement, on run 8's power-grid database of the revision, in a scratch folder at 3 threads. The densest region and the trial repair's ``clk_core`` setup slack at the slow corner (``place_summary.rpt``), against run 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - placer's target
+     - densest region
+     - spine 2,1
+     - setup (trial repair)
+   * - none (run 8)
+     - 0.62
+     - 63.5% (spine 2,1)
+     - 63.5%
+     - -1.824 ns
+   * - ``-overflow 0.05``: spread until 5% of the cells overlap, not 10%
+     - 0.62
+     - 62.2% (spine 2,1)
+     - 62.2%
+     - -1.808 ns
+   * - ``-routability_driven``: inflate cells where routing is crowded
+     - 0.62
+     - 62.5% (bank 4 strip)
+     - 59.2%
+     - -1.791 ns
+   * - ``-disable_pin_density_adjust``
+     - 0.57
+     - 58.0% (spine 4,1)
+     - 57.7%
+     - -2.033 ns
+   * - ``-disable_pin_density_adjust -overflow 0.05``
+     - 0.57
+     - 58.2%
+     - 57.4%
+     - -2.292 ns
+
+Only the two without the inflation meet the limit, because only they lower the target. The trial repair's slack after placement varies by about 0.5 ns from one placement to the next (run 3's note in the runs table), so the third option was carried on to global route (resize, clock tree and global route stages unchanged, 4 threads) and judged there. Against run 8's global route of the revision (``grt_summary.rpt``, after repair):
+
+.. code-block:: text
+
+                                   run 8     without the inflation
+   slow setup clk_core            -0.872       -0.083 ns
+   slow setup path delay          -0.247       +0.191 ns
+   fast hold  clk_core            -0.153       +0.073 ns
+   setup tns                     -20.617       -0.193 ns
+   setup / hold violators          46 / 26      3 / 0
+   slew / capacitance violators     9 / 4       0 / 1
+   utilization                     67.5%        67.5%
+   overflowing gcells               0            0
+
+The cost of the inflation's absence would be crowding of pins, which global route does not show as overflow; the router's markers and run time will tell (below).
+
+Fix
+---
+
+``flow/place.tcl`` passes ``PLACE_ARGS`` to the final global placement, empty for the base, and ``flow/dual.mk`` gives the revision ``-disable_pin_density_adjust`` (commit 926bdbf). The setting is part of the placement stage's stamp. The base's placement, run again at 8 threads with the changed script, gave the same ``place.odb`` as before (``cb1415dbc4cb2309e92f6e8f1d31af5b``), so none of the base's later stages ran again.
+
+The run
+-------
+
+``make THREADS=8 dual-signoff`` in run 13's clone, brought to commit 926bdbf at 03:07, with run 16's databases of the revision in place: its synthesis and power grid stood, and every stage from placement on ran. The placement, resize, clock tree and global route databases are bit for bit those of the scratch attempt, though that ran at 3 and 4 threads (``md5sum``):
+
+.. code-block:: text
+
+   place.odb   a5ff80bed19eac6c3e0371dafc48c078
+   resize.odb  69e67de91b6ad50c2964312a3589a4a9
+   cts.odb     8d86105a875b68c4fb54986175beec49
+   grt.odb     df840995202513598702dcd032b41c34
+
+The floorplan check on the revision's placement (``scripts/check_floorplan.tcl`` with the settings of ``make dual-check-floorplan``, against the base's placed database):
+
+.. code-block:: text
+
+   utilization 54.9%
+   frozen floorplan compared: 11 macros and 384 ports
+   floorplan check passed: die 1712.34 x 1141.56 um, utilization 54.9%, scan chains of 567 flops
+
+Detailed routing started at 03:17.
+
+What was not done
+-----------------
+
+- Written at the start of detailed routing. The ECO, clock, trim and clock-pin clearance stages, the final stage, the GDS, the own checks and sign-off of this layout are still to run; with run 16's ECO stage at more than three and a half hours for its first round, the revision's stages take longer than one session here. The clone keeps its databases, so ``make signoff`` there resumes at the first stage without one.
+- ``ranger_dual``'s released layout is still run 14's, placed at 63.5%, and ``dual_region_density`` stays in ``signoff/pending`` until this layout is signed off.
+- Routability was not judged beyond global route's overflow.

@@ -31,13 +31,13 @@ Both revisions are **signed off**, and the project's own checks pass on both. Th
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
 | cells | about 32,000, and about 8% more with dual return | 32,552 after synthesis, 40,602 logic cells routed (tree, repair and ECO buffers included) | 34,723 after synthesis (+6.7%), 43,424 logic cells routed |
 | utilization | 50%, about 54% with dual return | 49.8% at global placement, 61.5% routed | 54.9% at global placement, 67.6% routed |
-| region density at global placement | under 60% (floorplan plan) | 54.9% highest | **63.5%** in the pile-up tables' region (`signoff/pending`) |
+| region density at global placement | under 60% (floorplan plan) | 54.9% highest | **63.5%** in the pile-up tables' region of the released layout (`signoff/pending`); 58.0% highest in the current flow's placement (run 17, not yet signed off) |
 | outline and pins | frozen; both revisions alike | 1,712.34 x 1,141.56 um | equal to the base: sign-off's frozen check and `make dual-pins` (383 lines alike) |
 | clock pins | two free tracks beside each (run 5) | nearest same-layer pin three tracks away or more (`make pin-clearance`) | the same pins |
 | scan chains | 8, balanced within one flop | 489 and 490 flops, flushed on the final netlist | 567 flops each, flushed on the final netlist |
 | TopMetal2 wide-metal spacing | 5 um | no line over 5 um wide | no line over 5 um wide |
 
-The base's layout is run 14's: run 7's database (flow of commit e8617f7 on the frozen RTL) through the ECO stage, the clock-pin stage with its antenna margin (commit 1bc64a6, run 9), the trim stage (no change) and the clock-pin clearance stage of commit f50b871. A fresh clone of commit 70edb36 rebuilt every database up to the clock-pin stage's and run 9's GDS bit for bit (run 13), run 14 continued that clone, and a fresh clone of commit ed30ba7, with release 1.1's flow, rebuilt every database of run 14 and its GDS bit for bit and signed it off (`make signoff-base`, run 15). `ranger_dual`'s layout is run 14's: run 8's routed database (flow of commit c284b04), the ECO stage's first round from run 10 and its rounds 2 and 3, the clock-pin stage and the trim stage of commits a643033 to f74918e (run 12), and the clock-pin clearance stage. The figures are sign-off's on the kit's Liberty; `runs/signoff.csv` holds those recorded in runs 11 and 12, which run 14's equal within the record check's 2% (to the precision above, exactly). `runs/006-wire-correlation.rst` to `runs/016-dual-clean-checkout.rst` give the diagnosis, the fixes and the clean-checkout runs.
+The base's layout is run 14's: run 7's database (flow of commit e8617f7 on the frozen RTL) through the ECO stage, the clock-pin stage with its antenna margin (commit 1bc64a6, run 9), the trim stage (no change) and the clock-pin clearance stage of commit f50b871. A fresh clone of commit 70edb36 rebuilt every database up to the clock-pin stage's and run 9's GDS bit for bit (run 13), run 14 continued that clone, and a fresh clone of commit ed30ba7, with release 1.1's flow, rebuilt every database of run 14 and its GDS bit for bit and signed it off (`make signoff-base`, run 15). `ranger_dual`'s layout is run 14's: run 8's routed database (flow of commit c284b04), the ECO stage's first round from run 10 and its rounds 2 and 3, the clock-pin stage and the trim stage of commits a643033 to f74918e (run 12), and the clock-pin clearance stage. The figures are sign-off's on the kit's Liberty; `runs/signoff.csv` holds those recorded in runs 11 and 12, which run 14's equal within the record check's 2% (to the precision above, exactly). `runs/006-wire-correlation.rst` to `runs/017-dual-placement-density.rst` give the diagnosis, the fixes and the clean-checkout runs.
 
 `signoff run --release` on run 14's layouts, with the flow and sign-off configuration of commit 38b30fb, gave SIGNOFF PASS on `ranger` (30 checks passed, lock and record among them) and on `ranger_dual` (31 passed, lock, frozen and record among them). The command leaves the kit's extra DRC rules out at over 10,000 cells (its note).
 
@@ -71,7 +71,7 @@ Each stage saves its database in its build folder and reruns only when the conte
 
 Other targets:
 
-- `make views` builds the hand-off views of both revisions (`doc/integration.rst`).
+- `make views` builds the hand-off views of both revisions and checks that each timing model's clock-to-output delays fall from slow to typical to fast (`doc/integration.rst`).
 - `make correlate` fits the layer resistance and capacitance of `flow/layer_rc.tcl` to the extraction of the routed base (`runs/006-wire-correlation.rst`).
 - `make antenna-strict` runs a stricter copy of the kit's antenna deck (a driver counts only where a lower layer joins it) on the final GDS, outside CI; on run 14's GDS of each revision (`BUILD_DIR=build/ranger_dual ANTENNA_DIR=build/antenna_dual` for `ranger_dual`) it reported nothing, as on runs 9 and 12.
 - `make check-floorplan-fault`, `make scan-flush-fault`, `make tm2-spacing-fault`, `make pin-compare-fault`, `make pin-clearance-fault` and `make dual-check-floorplan-fault` show the project's own checks failing on a bad input.
@@ -98,11 +98,11 @@ The functional SDC sets no limit on clock slew, so there is no clock-slew script
 
 `signoff/pending` lists every item that is not met, with its figure and cause:
 
-- `dual_region_density`: the pile-up tables' region of `ranger_dual`'s placement is at 63.5% against the floorplan plan's 60%. At the revision's cell area the placer's own minimum feasible density is 0.614, above its 0.56 target, so it placed at 0.62 (one attempt).
+- `dual_region_density`: the pile-up tables' region of `ranger_dual`'s released placement is at 63.5% against the floorplan plan's 60%. The placer's pin-density inflation had raised its target from 0.56 to 0.62. Of four further attempts judged at placement, the two without that inflation met the limit; the flow now places the revision so (commit 926bdbf, highest region 58.0%, and at global route -0.083 ns against -0.872 ns of setup and no hold miss, `runs/017-dual-placement-density.rst`). That layout is being built from a clean checkout (run 17); the item stays open until it is signed off.
 
 Open, and not in `signoff/pending` because no check of either kind fails on it:
 
-- `make signoff` for both revisions was not run from one clean checkout. The base's `make signoff-base` was, on a fresh clone of the release's flow (run 15: every database bit for bit run 14's, SIGNOFF PASS, every own check passing). `ranger_dual` from a clean checkout (run 16) reproduced run 8's databases bit for bit up to detailed routing and was in its ECO stage when this session's work was committed; its stages take about ten hours here. Its released layout was built stage by stage over runs 8, 10, 12 and 14, the ECO stage resumed at round 2 from run 10's round-1 database (`ECO_RESUME=1`).
+- `make signoff` for both revisions was not run from one clean checkout. The base's `make signoff-base` was, on a fresh clone of the release's flow (run 15: every database bit for bit run 14's, SIGNOFF PASS, every own check passing). `ranger_dual` from a clean checkout (run 16) reproduced run 8's databases bit for bit up to detailed routing and was stopped in its ECO stage when the revision's placement changed; run 17 builds the new placement's layout in the same clone, and was in detailed routing when this was written. The revision's stages take about ten hours here. Its released layout was built stage by stage over runs 8, 10, 12 and 14, the ECO stage resumed at round 2 from run 10's round-1 database (`ECO_RESUME=1`).
 
 Known weaknesses that no check fails on:
 
