@@ -71,7 +71,7 @@ Only the two without the inflation meet the limit, because only they lower the t
    utilization                     67.5%        67.5%
    overflowing gcells               0            0
 
-The cost of the inflation's absence would be crowding of pins, which global route does not show as overflow; the router's markers and run time will tell (below).
+The cost of the inflation's absence would be crowding of pins, which global route does not show as overflow; the router's markers and run time below show none.
 
 Fix
 ---
@@ -98,11 +98,22 @@ The floorplan check on the revision's placement (``scripts/check_floorplan.tcl``
    frozen floorplan compared: 11 macros and 384 ports
    floorplan check passed: die 1712.34 x 1141.56 um, utilization 54.9%, scan chains of 567 flops
 
-Detailed routing started at 03:17.
+The routing stage took 42 minutes (03:17 to 03:59), 39 of them in the detailed router, and ended with two markers, both Metal2 spacing between ``pt_out[62]`` and the ``clk_reg`` root at the north pin edge, the pair that the clock-pin clearance stage parts (run 14); its antenna check found 27 nets, which the ECO stage repairs. The ECO stage's extraction of the routed layout (``eco_before.rpt``), against run 8's:
+
+.. code-block:: text
+
+                                   run 8     run 17
+   slow setup clk_core            -1.233     -0.419 ns
+   fast hold  clk_core            -0.188     +0.034 ns
+   setup tns                     -33.587     -4.451 ns
+   hold tns                       -2.532      0.000 ns
+   setup / hold violators          94 / 27    23 / 0
+   slew / capacitance violators    17 / 5      3 / 2
+
+The ECO stage's first round started at 04:00.
 
 What was not done
 -----------------
 
-- Written at the start of detailed routing. The ECO, clock, trim and clock-pin clearance stages, the final stage, the GDS, the own checks and sign-off of this layout are still to run; with run 16's ECO stage at more than three and a half hours for its first round, the revision's stages take longer than one session here. The clone keeps its databases, so ``make signoff`` there resumes at the first stage without one.
+- Written during the ECO stage's first round. The ECO, clock, trim and clock-pin clearance stages, the final stage, the GDS, the own checks and sign-off of this layout are still to run; with run 16's ECO stage at more than three and a half hours for its first round, the revision's stages take longer than one session here. The clone keeps its databases, so ``make signoff`` there resumes at the first stage without one.
 - ``ranger_dual``'s released layout is still run 14's, placed at 63.5%, and ``dual_region_density`` stays in ``signoff/pending`` until this layout is signed off.
-- Routability was not judged beyond global route's overflow.

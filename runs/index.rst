@@ -179,12 +179,12 @@ Each row is one run of the flow. Slack is setup slack of ``clk_core`` at the slo
      - ``016-dual-clean-checkout.rst``
    * - 17
      - ``ranger_dual`` placed without pin-density inflation (commit 926bdbf), ``make dual-signoff`` in run 13's clone, 8 threads
-     - detailed route (running when recorded)
-     - -0.083 (global route, after repair)
-     - -0.193 (global route)
-     - +0.073 (fast, global route)
+     - ECO stage (running when recorded)
+     - -0.419 (routed, before the ECO stage)
+     - -4.451
+     - +0.034 (fast)
      - 0
-     - not reached
+     - 2 router markers (``clk_reg`` and ``pt_out[62]``)
      - 1,712.3 x 1,141.6
      - ``017-dual-placement-density.rst``
 
