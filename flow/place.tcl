@@ -92,8 +92,10 @@ puts $summary [format "density highest %.1f%%" [tcl::mathfunc::max {*}[dict valu
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
-foreach group [concat [lmap clock [all_clocks] {get_name $clock}] {{path delay}}] {
-  set paths [find_timing_paths -path_group $group -path_delay max -group_path_count 1]
+# Each group is passed as a list of one, since the timer reads -path_group as
+# a list of names (flow/stage_report.tcl).
+foreach group [concat [lmap clock [all_clocks] {get_name $clock}] {{path delay} asynchronous}] {
+  set paths [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 1]
   if {[llength $paths]} {
     puts $summary [format "setup slack %-10s %8.3f ns" $group [get_property [lindex $paths 0] slack]]
   }
@@ -105,7 +107,7 @@ foreach clock [all_clocks] {
   report_checks -path_delay max -path_group [get_name $clock] -group_path_count 3 \
     -fields {slew cap fanout} -digits 3 >> $out/place_timing.rpt
 }
-report_checks -path_delay max -path_group {path delay} -group_path_count 3 -digits 3 \
+report_checks -path_delay max -path_group [list {path delay}] -group_path_count 3 -digits 3 \
   >> $out/place_timing.rpt
 check_setup -verbose > $out/place_check_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
