@@ -63,13 +63,15 @@ Only the two without the inflation meet the limit, because only they lower the t
 
                                    run 8     without the inflation
    slow setup clk_core            -0.872       -0.083 ns
-   slow setup path delay          -0.247       +0.191 ns
+   slow recovery (see below)      -0.247       +0.191 ns
    fast hold  clk_core            -0.153       +0.073 ns
    setup tns                     -20.617       -0.193 ns
    setup / hold violators          46 / 26      3 / 0
    slew / capacitance violators     9 / 4       0 / 1
    utilization                     67.5%        67.5%
    overflowing gcells               0            0
+
+The line the stage reports label ``path delay`` is the recovery and removal checks' group: the flow asked the timer for the group by a bare name that it reads as two unknown names, and took the first path of every group's that it returned (fixed in commit 9d69f89; the ECO stage of this run still prints the old label).
 
 The cost of the inflation's absence would be crowding of pins, which global route does not show as overflow; the router's markers and run time below show none.
 
