@@ -117,7 +117,7 @@ The ECO stage's first round started at 04:00.
 Base revision under the changed scripts
 ---------------------------------------
 
-Commits 926bdbf (placement options) and 9d69f89 (path groups in the stage reports) change scripts in the stamps of the base's placement, resize, clock tree, global route, trim and final stages. ``make THREADS=8 gds`` in ``build/`` ran those six stages again (04:33 to 04:55): every database from ``place.odb`` to ``final.odb`` and ``final.gds`` has the same md5sum as before, so the stages after each one did not run again. The base's final summary now reads the path-delay group at +4.482 ns slow setup and the recovery group at +0.496 ns, where its old ``path delay`` line stood for the latter.
+Commits 926bdbf (placement options) and 9d69f89 (path groups in the stage reports) change scripts in the stamps of the base's placement, resize, clock tree, global route, trim and final stages. ``make THREADS=8 gds`` in ``build/`` ran those six stages again (04:33 to 04:55): every database from ``place.odb`` to ``final.odb`` and ``final.gds`` has the same md5sum as before. The routing, ECO, clock and clock-pin clearance stages did not run again; the GDS was streamed again, byte for byte the same. The base's final summary now reads the path-delay group at +4.482 ns slow setup and the recovery group at +0.496 ns, where its old ``path delay`` line stood for the latter.
 
 What was not done
 -----------------
