@@ -106,7 +106,7 @@ Open, and not in `signoff/pending` because no check of either kind fails on it:
 
 Known weaknesses that no check fails on:
 
-- The ECO stage's stamp leaves out `flow/stage_report.tcl`, which only formats its timing reports, so a change there does not run the stage again. Run 17's ECO reports of `ranger_dual` were written before commit 9d69f89 and give the recovery checks' group under the label `path delay`.
+- The ECO stage's stamp leaves out `flow/stage_report.tcl`, which only formats its timing reports, so a change there does not run the stage again. Both revisions' ECO reports were written before commit 9d69f89 and give the recovery checks' group under the label `path delay`.
 - Diodes stand at macro inputs on nets over 100 um, on the assumption that every SRAM input presents at least 0.1 um2 of gate. The SRAM abstracts carry no antenna values.
 - Three mutants survive the base bench (write_event without reset, a table word loaded in every state, a reflectance store stage). `proofs/run.sh` proves each equivalent in functional mode under stated conditions, part of which (idle units after reset, the table units ignoring an address without `table_enable`, the result buffer's handshake) is argued from the RTL, not proved.
 - The write latency of an uncontended event (5 cycles, limit 6) is proved formally on the lanes, crossbar and one bank, not measured by the bench, because sign-off does not allow the bench to reach inside the design.
