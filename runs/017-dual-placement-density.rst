@@ -112,7 +112,21 @@ The routing stage took 42 minutes (03:17 to 03:59), 39 of them in the detailed r
    setup / hold violators          94 / 27    23 / 0
    slew / capacitance violators    17 / 5      3 / 2
 
-The ECO stage's first round started at 04:00.
+ECO stage
+---------
+
+The ECO stage (04:00 to 05:31, 8 threads) needed two rounds, against run 16's first round alone, which had not ended after more than three and a half hours:
+
+.. code-block:: text
+
+   round 1  4 drivers sized for slew and capacitance, 15 cells resized and 4 pin swaps by setup repair,
+            58 nets and the 2 marked nets routed again, 51 minutes
+            slow setup clk_core -0.046 ns (1 endpoint), fast hold clk_core +0.042 ns
+   round 2  1 cell resized, 3 nets and 1 marked net routed again, 39 minutes
+            slow setup clk_core +0.036 ns, fast hold clk_core +0.042 ns,
+            no setup, hold, slew or capacitance miss; 0 antenna violations
+
+In both rounds the router's two retries left the ``clk_reg`` pin's Metal2 spacing markers, as in run 12; the clock-pin clearance stage moves that pin.
 
 Base revision under the changed scripts
 ---------------------------------------
@@ -122,5 +136,5 @@ Commits 926bdbf (placement options) and 9d69f89 (path groups in the stage report
 What was not done
 -----------------
 
-- Written during the ECO stage's first round. The ECO, clock, trim and clock-pin clearance stages, the final stage, the GDS, the own checks and sign-off of this layout are still to run; with run 16's ECO stage at more than three and a half hours for its first round, the revision's stages take longer than one session here. The clone keeps its databases, so ``make signoff`` there resumes at the first stage without one.
+- Written during the clock-pin stage. The clock-pin, trim and clock-pin clearance stages, the final stage, the GDS, the own checks and sign-off of this layout are still to run; with run 16's ECO stage at more than three and a half hours for its first round, the revision's stages take longer than one session here. The clone keeps its databases, so ``make signoff`` there resumes at the first stage without one.
 - ``ranger_dual``'s released layout is still run 14's, placed at 63.5%, and ``dual_region_density`` stays in ``signoff/pending`` until this layout is signed off.
