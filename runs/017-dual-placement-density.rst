@@ -133,8 +133,13 @@ Base revision under the changed scripts
 
 Commits 926bdbf (placement options) and 9d69f89 (path groups in the stage reports) change scripts in the stamps of the base's placement, resize, clock tree, global route, trim and final stages. ``make THREADS=8 gds`` in ``build/`` ran those six stages again (04:33 to 04:55): every database from ``place.odb`` to ``final.odb`` and ``final.gds`` has the same md5sum as before. The routing, ECO, clock and clock-pin clearance stages did not run again; the GDS was streamed again, byte for byte the same. The base's final summary now reads the path-delay group at +4.482 ns slow setup and the recovery group at +0.496 ns, where its old ``path delay`` line stood for the latter.
 
+Clock-pin stage
+---------------
+
+The clock-pin stage (05:31 to 06:59) buffered one register clock pin, on ``clknet_6_46_0_u_search.gated_clk``. Its antenna margin put diodes on 33 nets, then on 6, and its third read found 3 gates still within 10% of their limits (40 margin diodes in all; run 12 had 47). The two marker retries left 11 markers, all Metal2 spacing at the ``clk_reg`` pin, 10 of them against ``pt_out[62]``.
+
 What was not done
 -----------------
 
-- Written during the clock-pin stage. The clock-pin, trim and clock-pin clearance stages, the final stage, the GDS, the own checks and sign-off of this layout are still to run; with run 16's ECO stage at more than three and a half hours for its first round, the revision's stages take longer than one session here. The clone keeps its databases, so ``make signoff`` there resumes at the first stage without one.
+- Written during the trim stage. The trim and clock-pin clearance stages, the final stage, the GDS, the own checks and sign-off of this layout are still to run; with run 16's ECO stage at more than three and a half hours for its first round, the revision's stages take longer than one session here. The clone keeps its databases, so ``make signoff`` there resumes at the first stage without one.
 - ``ranger_dual``'s released layout is still run 14's, placed at 63.5%, and ``dual_region_density`` stays in ``signoff/pending`` until this layout is signed off.
