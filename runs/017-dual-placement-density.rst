@@ -71,7 +71,7 @@ Only the two without the inflation meet the limit, because only they lower the t
    utilization                     67.5%        67.5%
    overflowing gcells               0            0
 
-The line the stage reports label ``path delay`` is the recovery and removal checks' group: the flow asked the timer for the group by a bare name that it reads as two unknown names, and took the first path of every group's that it returned (fixed in commit 9d69f89; the ECO stage of this run still prints the old label).
+The line the stage reports label ``path delay`` is the recovery and removal checks' group: the flow asked the timer for the group by a bare name that it reads as two unknown names, and took the first path of every group's that it returned (fixed in commit 9d69f89). The clone runs commit 926bdbf's scripts throughout, so every stage report of this run carries the old label.
 
 The cost of the inflation's absence would be crowding of pins, which global route does not show as overflow; the router's markers and run time below show none.
 
@@ -138,8 +138,13 @@ Clock-pin stage
 
 The clock-pin stage (05:31 to 06:59) buffered one register clock pin, on ``clknet_6_46_0_u_search.gated_clk``. Its antenna margin put diodes on 33 nets, then on 6, and its third read found 3 gates still within 10% of their limits (40 margin diodes in all; run 12 had 47). The two marker retries left 11 markers, all Metal2 spacing at the ``clk_reg`` pin, 10 of them against ``pt_out[62]``.
 
+Trim stage
+----------
+
+The trim stage (06:59 to 07:09) read the clock-pin stage's extraction at both corners: slow setup ``clk_core`` +0.021 ns, fast hold +0.042 ns, no setup, hold, slew or capacitance miss, so it wrote the database unchanged (``trim: timing met, database unchanged``; 0 antenna violations).
+
 What was not done
 -----------------
 
-- Written during the trim stage. The trim and clock-pin clearance stages, the final stage, the GDS, the own checks and sign-off of this layout are still to run; with run 16's ECO stage at more than three and a half hours for its first round, the revision's stages take longer than one session here. The clone keeps its databases, so ``make signoff`` there resumes at the first stage without one.
+- Written during the clock-pin clearance stage. The clock-pin clearance stage, the final stage, the GDS, the own checks and sign-off of this layout are still to run; with run 16's ECO stage at more than three and a half hours for its first round, the revision's stages take longer than one session here. The clone keeps its databases, so ``make signoff`` there resumes at the first stage without one.
 - ``ranger_dual``'s released layout is still run 14's, placed at 63.5%, and ``dual_region_density`` stays in ``signoff/pending`` until this layout is signed off.

@@ -179,7 +179,7 @@ Each row is one run of the flow. Slack is setup slack of ``clk_core`` at the slo
      - ``016-dual-clean-checkout.rst``
    * - 17
      - ``ranger_dual`` placed without pin-density inflation (commit 926bdbf), ``make dual-signoff`` in run 13's clone, 8 threads
-     - ECO stage, 2 rounds, and the clock-pin stage; trim stage running when recorded
+     - ECO stage, 2 rounds, clock-pin and trim stages; clock-pin clearance stage running when recorded
      - +0.036 (ECO stage's extraction; -0.419 before it)
      - 0
      - +0.042 (fast)
