@@ -141,10 +141,66 @@ The clock-pin stage (05:31 to 06:59) buffered one register clock pin, on ``clkne
 Trim stage
 ----------
 
-The trim stage (06:59 to 07:09) read the clock-pin stage's extraction at both corners: slow setup ``clk_core`` +0.021 ns, fast hold +0.042 ns, no setup, hold, slew or capacitance miss, so it wrote the database unchanged (``trim: timing met, database unchanged``; 0 antenna violations).
+The trim stage read the clock-pin stage's extraction at both corners: slow setup ``clk_core`` +0.021 ns, fast hold +0.042 ns, no setup, hold, slew or capacitance miss, so it wrote the database unchanged (``trim: timing met, database unchanged``; 0 antenna violations).
+
+Clock-pin clearance, final stage and GDS
+----------------------------------------
+
+The trim stage itself took one minute (06:59 to 07:00). The clock-pin clearance stage (07:01 to 07:09) found ``pt_out[15]`` and ``pt_out[62]`` under three tracks from ``clk_reg``, as in run 14, moved the pin from 888.000 to 887.040 um, routed its net again and left no router marker and no antenna violation. The final stage and the GDS followed by 07:10. The final summary: slow setup ``clk_core`` +0.021 ns, fast hold +0.042 ns, no miss, utilization 67.6%, 43,450 cells.
+
+The own checks of ``make dual-signoff``, all passed:
+
+.. code-block:: text
+
+   frozen floorplan compared: 11 macros and 384 ports
+   floorplan check passed: die 1712.34 x 1141.56 um, utilization 67.6%, scan chains of 567 flops
+   SCAN FLUSH PASS 8 chains, 1701 shift cycles, seed 1
+   four_state: PASS
+   ranger: 0 TopMetal2 wide-metal spacing violations, 846 shapes on 134/0, 134/2, 0 wider than 5 um
+   pass 383 lines alike in build/ranger/pins.txt and build/ranger_dual/pins.txt
+   pin_clearance: passed, 3 clock pins
+
+Sign-off
+--------
+
+``signoff run signoff/ranger_dual.toml -j 8`` (07:16 to 07:41, the last step of ``make dual-signoff``) passed 29 checks and failed one, ``record``: the layout's figures had moved from those that ``runs/signoff.csv`` holds for run 12's layout beyond the check's 2%.
+
+.. code-block:: text
+
+   FAIL  record       17 of 19 items passed, 0 s
+           fail excepted_endpoints: 9139, recorded as 9143 (within 0.02)
+           fail wire_length_um: 2.5495e+06, recorded as 2.6226e+06 (within 5.25e+04)
+   SIGNOFF FAIL ranger_dual (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
+
+Every design check passed, ``drc``, ``lvs``, ``antenna``, ``slack``, ``electrical``, ``clocks`` and ``frozen`` among them. Its figures against those recorded for the revision's released layout (``runs/signoff.csv``, run 12; run 14's equal them within the record check's 2%):
+
+.. code-block:: text
+
+                                 recorded      run 17
+   setup slack (slow)              +0.018      +0.021 ns
+   hold slack (fast)               +0.042      +0.044 ns
+   power                            35.33      35.02 mW
+   wire length                  2,622,570   2,549,500 um
+   cell area                      703,955     704,150 um2
+   IR drop, VDD / VSS                          0.47% (5.04 mV) / 0.41% (4.41 mV)
+   port skew clk_core (slow)                   0.190 ns
+   clock-pin slew (typical)                    95.8 ps
+
+The layout's shorter wiring is what the record check caught. The project's procedure for a change that moves the figures is a run with ``--record`` and the renewed file committed: ``signoff run signoff/ranger_dual.toml --record -j 8`` started at 07:41 in the same clone, with its own output folder.
+
+That run (07:41 to 08:09) passed the same 29 checks and wrote the figures; ``runs/signoff.csv`` now holds them for ``ranger_dual`` (commit of this record):
+
+.. code-block:: text
+
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ranger_dual: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+So ``ranger_dual``'s layout from a clean checkout of commit 926bdbf's flow is signed off. A whole run with the record compared (``make dual-signoff`` again, or ``make signoff``) has not been made on it since.
+
+The stricter antenna deck (``make antenna-strict``, 6 threads) on this GDS: ``antenna items 0``.
 
 What was not done
 -----------------
 
-- Written during the clock-pin clearance stage. The clock-pin clearance stage, the final stage, the GDS, the own checks and sign-off of this layout are still to run; with run 16's ECO stage at more than three and a half hours for its first round, the revision's stages take longer than one session here. The clone keeps its databases, so ``make signoff`` there resumes at the first stage without one.
-- ``ranger_dual``'s released layout is still run 14's, placed at 63.5%, and ``dual_region_density`` stays in ``signoff/pending`` until this layout is signed off.
+- The run is ``make dual-signoff`` in a clone whose base was built by ``make signoff-base`` (runs 13 and 14), not one ``make signoff`` for both revisions. After this session's later commits (9d69f89 and after), which change the stage reports' scripts, the clone's stamps run the placement, resize, clock tree, global route, trim and final stages of both revisions again; the base's came out bit for bit as before in ``build/``, and the revision's were not yet run so.
+- The views of this layout were not written, ``signoff run --release`` was not run on it, and its clock skew was not read. ``runs/signoff.csv`` now holds this layout's figures, so a sign-off run on run 14's layout of the revision would fail its record check on wire length. ``ranger_dual``'s released layout is still run 14's, placed at 63.5%, and ``dual_region_density`` stays in ``signoff/pending`` until this layout is released.

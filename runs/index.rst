@@ -179,12 +179,12 @@ Each row is one run of the flow. Slack is setup slack of ``clk_core`` at the slo
      - ``016-dual-clean-checkout.rst``
    * - 17
      - ``ranger_dual`` placed without pin-density inflation (commit 926bdbf), ``make dual-signoff`` in run 13's clone, 8 threads
-     - ECO stage, 2 rounds, clock-pin and trim stages; clock-pin clearance stage running when recorded
-     - +0.036 (ECO stage's extraction; -0.419 before it)
+     - every stage, own checks, whole sign-off run (record failed on moved figures; PASS with ``--record``)
+     - +0.021
      - 0
-     - +0.042 (fast)
+     - +0.044 (fast)
      - 0
-     - 2 router markers (``clk_reg`` and ``pt_out[62]``)
+     - clean, no router marker
      - 1,712.3 x 1,141.6
      - ``017-dual-placement-density.rst``
 

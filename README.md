@@ -98,11 +98,11 @@ The functional SDC sets no limit on clock slew, so there is no clock-slew script
 
 `signoff/pending` lists every item that is not met, with its figure and cause:
 
-- `dual_region_density`: the pile-up tables' region of `ranger_dual`'s released placement is at 63.5% against the floorplan plan's 60%. The placer's pin-density inflation had raised its target from 0.56 to 0.62. Of four further attempts judged at placement, the two without that inflation met the limit; the flow now places the revision so (commit 926bdbf, highest region 58.0%, and at global route -0.083 ns against -0.872 ns of setup and no hold miss, `runs/017-dual-placement-density.rst`). That layout is being built from a clean checkout (run 17); the item stays open until it is signed off.
+- `dual_region_density`: the pile-up tables' region of `ranger_dual`'s released placement is at 63.5% against the floorplan plan's 60%. The placer's pin-density inflation had raised its target from 0.56 to 0.62. Of four further attempts judged at placement, the two without that inflation met the limit; the flow now places the revision so (commit 926bdbf, highest region 58.0%, and at global route -0.083 ns against -0.872 ns of setup and no hold miss, `runs/017-dual-placement-density.rst`). That layout, built from a clean checkout, gives SIGNOFF PASS (run 17: setup +0.021 ns, hold +0.044 ns, 35.02 mW; 29 checks, with `--record`); the item stays open until it is released in place of run 14's. `runs/signoff.csv` holds run 17's figures for `ranger_dual`.
 
 Open, and not in `signoff/pending` because no check of either kind fails on it:
 
-- `make signoff` for both revisions was not run from one clean checkout. The base's `make signoff-base` was, on a fresh clone of the release's flow (run 15: every database bit for bit run 14's, SIGNOFF PASS, every own check passing). `ranger_dual` from a clean checkout (run 16) reproduced run 8's databases bit for bit up to detailed routing and was stopped in its ECO stage when the revision's placement changed; run 17 builds the new placement's layout in the same clone, and was in detailed routing when this was written. The revision's stages take about ten hours here. Its released layout was built stage by stage over runs 8, 10, 12 and 14, the ECO stage resumed at round 2 from run 10's round-1 database (`ECO_RESUME=1`).
+- `make signoff` for both revisions was not run from one clean checkout. The base's `make signoff-base` was, on a fresh clone of the release's flow (run 15: every database bit for bit run 14's, SIGNOFF PASS, every own check passing). `ranger_dual` from a clean checkout (run 16) reproduced run 8's databases bit for bit up to detailed routing and was stopped in its ECO stage when the revision's placement changed; run 17 built the new placement's layout in the same clone with `make dual-signoff` (7 hours, every own check passing, SIGNOFF PASS with `--record`). One `make signoff` over both revisions in one clone, at the current commit, is still to run. Its released layout was built stage by stage over runs 8, 10, 12 and 14, the ECO stage resumed at round 2 from run 10's round-1 database (`ECO_RESUME=1`).
 
 Known weaknesses that no check fails on:
 
