@@ -37,7 +37,7 @@ Both revisions are **signed off**, and the project's own checks pass on both. Th
 | scan chains | 8, balanced within one flop | 489 and 490 flops, flushed on the final netlist | 567 flops each, flushed on the final netlist |
 | TopMetal2 wide-metal spacing | 5 um | no line over 5 um wide | no line over 5 um wide |
 
-The base's layout is run 14's: run 7's database (flow of commit e8617f7 on the frozen RTL) through the ECO stage, the clock-pin stage with its antenna margin (commit 1bc64a6, run 9), the trim stage (no change) and the clock-pin clearance stage of commit f50b871. A fresh clone of commit 70edb36 rebuilt every database up to the clock-pin stage's and run 9's GDS bit for bit (run 13), run 14 continued that clone, and a fresh clone of commit ed30ba7, with release 1.1's flow, rebuilt every database of run 14 and its GDS bit for bit and signed it off (`make signoff-base`, run 15). `ranger_dual`'s layout is run 14's: run 8's routed database (flow of commit c284b04), the ECO stage's first round from run 10 and its rounds 2 and 3, the clock-pin stage and the trim stage of commits a643033 to f74918e (run 12), and the clock-pin clearance stage. The figures are sign-off's on the kit's Liberty; `runs/signoff.csv` holds those recorded in runs 11 and 12, which run 14's equal within the record check's 2% (to the precision above, exactly). `runs/006-wire-correlation.rst` to `runs/017-dual-placement-density.rst` give the diagnosis, the fixes and the clean-checkout runs.
+The base's layout is run 14's: run 7's database (flow of commit e8617f7 on the frozen RTL) through the ECO stage, the clock-pin stage with its antenna margin (commit 1bc64a6, run 9), the trim stage (no change) and the clock-pin clearance stage of commit f50b871. A fresh clone of commit 70edb36 rebuilt every database up to the clock-pin stage's and run 9's GDS bit for bit (run 13), run 14 continued that clone, and a fresh clone of commit ed30ba7, with release 1.1's flow, rebuilt every database of run 14 and its GDS bit for bit and signed it off (`make signoff-base`, run 15). `ranger_dual`'s layout is run 14's: run 8's routed database (flow of commit c284b04), the ECO stage's first round from run 10 and its rounds 2 and 3, the clock-pin stage and the trim stage of commits a643033 to f74918e (run 12), and the clock-pin clearance stage. The figures are sign-off's on the kit's Liberty; `runs/signoff.csv` holds the base's figures recorded in run 11, which run 14's equal within the record check's 2% (to the precision above, exactly), and since run 17 the figures of `ranger_dual`'s new layout, not those of its released one. `runs/006-wire-correlation.rst` to `runs/017-dual-placement-density.rst` give the diagnosis, the fixes and the clean-checkout runs.
 
 `signoff run --release` on run 14's layouts, with the flow and sign-off configuration of commit 38b30fb, gave SIGNOFF PASS on `ranger` (30 checks passed, lock and record among them) and on `ranger_dual` (31 passed, lock, frozen and record among them). The command leaves the kit's extra DRC rules out at over 10,000 cells (its note).
 
