@@ -89,7 +89,7 @@ We hand over the views below for each revision. ``make views-one`` writes them f
      - ``ranger_pins.txt``
      - ``make pin-file`` on the final database
 
-The kit has one set of OpenRCX rules, so one extraction serves all three corners. The slow and fast SPEF files carry it with the capacitance unit scaled by 1.12 and 0.88, as the block's sign-off times those corners, and the typical file as extracted. Each timing model is written in a session that loads only its own corner's Liberty files of cells and SRAMs, so that no arc can take its figures from another corner. ``make views-one`` then compares the three models' clock-to-output tables (``scripts/model_corners.py``): each of the 456 tables must be present in all three, and each value must be smaller at the fast corner than at the typical and smaller at the typical than at the slow. Both revisions' models pass; at the smallest load the fast delay is at most 0.465 of the slow one. ``make model-corners-fault`` shows the comparison failing when the slow model stands in for the fast one. The session reads the extracted SPEF and the model constraints, and times the clock trees as built. The model constraints drive no port and load no port. With the driving cell, the model writer adds the delay of that driver at every input, the clock ports included, to the arcs (up to 0.29 ns at the slow corner). With the loads, it gives ``res_ready`` the 30 fF outside load as its own capacitance (0.0357 pF against 0.0057 pF). The port delays and derates of the SDC are set aside by the model writer itself.
+The kit has one set of OpenRCX rules, so one extraction serves all three corners. The slow and fast SPEF files carry it with the capacitance unit scaled by 1.12 and 0.88, as the block's sign-off times those corners, and the typical file as extracted. Each timing model is written in a session that loads only its own corner's Liberty files of cells and SRAMs, so that no arc can take its figures from another corner. ``make views-one`` then compares the three models' clock-to-output tables (``scripts/model_corners.py``): each of the 456 tables must be present in all three, and each value must be smaller at the fast corner than at the typical and smaller at the typical than at the slow. Both revisions' models pass; at the smallest load the fast delay is at most 0.463 of the slow one (release 1.2's views of both revisions; 0.465 in release 1.1's ``ranger_dual``). ``make model-corners-fault`` shows the comparison failing when the slow model stands in for the fast one. The session reads the extracted SPEF and the model constraints, and times the clock trees as built. The model constraints drive no port and load no port. With the driving cell, the model writer adds the delay of that driver at every input, the clock ports included, to the arcs (up to 0.29 ns at the slow corner). With the loads, it gives ``res_ready`` the 30 fF outside load as its own capacitance (0.0357 pF against 0.0057 pF). The port delays and derates of the SDC are set aside by the model writer itself.
 
 The views of the run 14 layout of ``ranger`` contain:
 
@@ -109,7 +109,7 @@ The views of the run 14 layout of ``ranger`` contain:
    * - pin placement
      - 382 pins: 56 west, 130 east, 74 south, 122 north
 
-The pin placement file of release 1.1 differs from release 1.0's in one line: ``clk_reg``'s Metal2 pin on the north edge moved from x = 888.000 um to 887.040 um, so that two free tracks stand on each side of it (run 14). The net from that pin was routed again, and the router may have moved wires beside it; the netlist's instance counts are unchanged, and the insertion delays below are release 1.0's to the picosecond for ``ranger`` and within 1 ps for ``ranger_dual``.
+Release 1.2's pin placement files are release 1.1's, line for line, for both revisions; its ``ranger`` views are written from the same layout as release 1.1's, and its ``ranger_dual`` views from run 17's layout. The pin placement file of release 1.1 differs from release 1.0's in one line: ``clk_reg``'s Metal2 pin on the north edge moved from x = 888.000 um to 887.040 um, so that two free tracks stand on each side of it (run 14). The net from that pin was routed again, and the router may have moved wires beside it; the netlist's instance counts are unchanged, and the insertion delays below are release 1.0's to the picosecond for ``ranger`` and within 1 ps for ``ranger_dual``.
 
 The models give each clock's insertion delay from its pin to the registers and macros, which the chip's trees must allow for:
 
@@ -133,9 +133,9 @@ The models give each clock's insertion delay from its pin to the registers and m
      - 0.219 to 0.243
      - 0.151 to 0.172
 
-The views of the run 14 layout of ``ranger_dual`` have the base's outline, pins and timing groups (384 LEF pins, 382 signal pins in the pin file, 529 timing groups at each corner), with a netlist of 83,599 instances (43,424 standard cells, 11 SRAM macros, 386 diodes and 39,778 fill cells) and parasitics of 43,754 nets. Its models' clock insertion delays:
+The views of the run 17 layout of ``ranger_dual`` (release 1.2) have the base's outline, pins and timing groups (384 LEF pins, 382 signal pins in the pin file, 529 timing groups at each corner), with a netlist of 83,323 instances (43,450 standard cells, 11 SRAM macros, 308 diodes and 39,554 fill cells) and parasitics of 43,780 nets. Its models' clock insertion delays:
 
-.. list-table:: Clock insertion delay in the run 14 models of ``ranger_dual`` (ns, as above)
+.. list-table:: Clock insertion delay in the run 17 models of ``ranger_dual`` (ns, as above)
    :header-rows: 1
 
    * - clock
@@ -143,24 +143,24 @@ The views of the run 14 layout of ``ranger_dual`` have the base's outline, pins 
      - typical
      - fast
    * - ``clk_core``
-     - 2.123 to 2.845
-     - 1.384 to 1.878
-     - 0.968 to 1.350
+     - 2.125 to 2.799
+     - 1.386 to 1.809
+     - 0.971 to 1.271
    * - ``clk_bus``
-     - 0.461 to 0.544
-     - 0.294 to 0.354
-     - 0.202 to 0.249
+     - 0.458 to 0.491
+     - 0.294 to 0.318
+     - 0.205 to 0.225
    * - ``clk_reg``
-     - 0.345 to 0.384
-     - 0.221 to 0.254
-     - 0.153 to 0.185
+     - 0.345 to 0.371
+     - 0.220 to 0.241
+     - 0.151 to 0.170
 
-``clk_core``'s spread is 0.10 to 0.21 ns wider than the base's and ``clk_bus`` arrives about 0.25 ns earlier at slow, so a chip built for one revision must check its tree's balance against the other revision's models before swapping them. Its IR figure from the whole sign-off runs of runs 12 and 14 is 0.69% (7.4 mV), on the same feed model as the base's.
+``clk_core``'s spread at slow is 0.67 ns against the base's 0.51 ns, and ``clk_bus`` arrives about 0.25 ns earlier than in the base at slow, so a chip built for one revision must check its tree's balance against the other revision's models before swapping them. Release 1.1's ``ranger_dual`` (run 14's layout, placed in run 8) gave 2.123 to 2.845 ns for ``clk_core`` and 0.461 to 0.544 ns for ``clk_bus`` at slow, and 0.345 to 0.384 ns for ``clk_reg``. Its IR figure from the whole sign-off runs of run 17 and the release run is 0.47% (5.0 mV), on the same feed model as the base's.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The abstract carries no antenna values. Every signal pin connects to exactly one cell of the block (two buffers for ``clk_core``), so the chip's antenna check must take the areas from the table below.
+- The abstract carries no antenna values. Every signal pin connects to one buffer or delay cell of the block (two buffers for ``clk_core``), and three inputs of ``ranger_dual`` also to a diode, so the chip's antenna check must take the areas from the table below.
 - The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, the pins included, so the chip routes nothing across the block. A chip grid that joins the TopMetal2 straps along their length (section Supplies) overlaps that obstruction and must be checked against the GDS.
 - The timing models cover the ``func`` mode only. ``test_mode`` and ``scan_en`` are held at 0 and have no arcs. ``scan_in`` and ``scan_out`` are timed against ``clk_core`` at the functional period, and no model is written for ``shift``.
 - Each reset pin has a setup arc (recovery) to its own clock and no hold arc, because the SDC checks no hold on the asynchronous reset paths.
@@ -171,27 +171,46 @@ What the views leave out
 - The SDC views give the port budgets as numbers against a register clock pin inside the block (``-reference_pin``), as the block's own constraints resolve them after the tree. They serve the block's own timing, not the chip's.
 - The netlist has no supply ports. It holds the fill cells and diodes as instances.
 
-.. list-table:: Cells at the pins
+.. list-table:: Cells at the pins of release 1.2's layouts, read from each final database by a short OpenROAD script outside the flow
    :header-rows: 1
 
    * - pins
      - cell
      - gate or diffusion area (um2, Metal1)
-   * - 76 inputs
+     - ``ranger``
+     - ``ranger_dual``
+   * - inputs
      - ``sg13g2_dlygate4sd3_1``
      - gate 0.1092
-   * - 75 inputs
+     - 57
+     - 106
+   * - inputs
+     - ``sg13g2_dlygate4sd3_1`` and ``sg13g2_antennanp``
+     - gate 0.1092, diffusion 2.0154
+     - 0
+     - 3
+   * - inputs
      - ``sg13g2_buf_4``
      - gate 0.3146
+     - 94
+     - 42
    * - ``clk_bus``, ``clk_reg``
      - ``sg13g2_buf_16``
      - gate 1.4508
+     - 2
+     - 2
    * - ``clk_core``
      - two ``sg13g2_buf_16``
      - gate 2.9016
-   * - 228 outputs
+     - 1
+     - 1
+   * - outputs
      - ``sg13g2_buf_4``
      - diffusion 1.4136
+     - 228
+     - 228
+
+The two revisions differ in which inputs have a delay cell at the pin rather than a buffer, as their repairs left them. This table until release 1.1 gave 76 delay cells and 75 buffers, the counts of an earlier layout, and no diode; release 1.1's ``ranger_dual`` had 110 delay cells, 30 of them with one or two diodes, and 41 buffers.
 
 Figures that rest on an abstract or on a model without the block's own detail are estimates:
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is setup slack of ``clk_core`` at the slow corner with 5% derates and 0.25 ns uncertainty. Runs 1 to 3 read it after a trial ``repair_design`` on the globally placed design, run 4 after the clock tree, and runs 5, 7, 9 and 11 to 15 from the sign-off command on the extracted layout (runs 11 to 13 with the kit's Liberty, the earlier ones with the flow platform's older copy). From run 6 on, TNS is read in the same analysis as WNS. Area is the die.
+Each row is one run of the flow. Slack is setup slack of ``clk_core`` at the slow corner with 5% derates and 0.25 ns uncertainty. Runs 1 to 3 read it after a trial ``repair_design`` on the globally placed design, run 4 after the clock tree, and runs 5, 7, 9, 11 to 15, 17 and 18 from the sign-off command on the extracted layout (from run 11 on with the kit's Liberty, the earlier ones with the flow platform's older copy). From run 6 on, TNS is read in the same analysis as WNS. Area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +187,17 @@ Each row is one run of the flow. Slack is setup slack of ``clk_core`` at the slo
      - clean, no router marker
      - 1,712.3 x 1,141.6
      - ``017-dual-placement-density.rst``
+   * - 18
+     - both revisions, ``make signoff`` in run 13's clone at commit 993671b, 8 threads; ``signoff run --release`` on both (release 1.2)
+     - stages whose inputs changed (every database the same), own checks, whole sign-off runs, release runs, ``ranger_dual``'s views
+     - +0.044 / +0.021
+     - 0 / 0
+     - +0.039 (fast, both modes) / +0.044 (fast, both modes)
+     - 0
+     - clean, no router marker
+     - 1,712.3 x 1,141.6
+     - ``018-release-1.2.rst``
 
-``place.png`` is the placement of run 3, drawn by ``scripts/layout_picture.py`` from ``build/ranger/place.def``, ``layout.png`` the routed layout of run 14, drawn from ``build/ranger/final.def``, and ``layout_dual.png`` that of run 14, from ``build/ranger_dual/final.def``. Drawn again from run 14's DEF files, both pictures came out byte for byte as those of runs 9 and 12: the moved pin and its rerouted net are below a pixel's 1.9 um.
+``place.png`` is the placement of run 3, drawn by ``scripts/layout_picture.py`` from ``build/ranger/place.def``, ``layout.png`` the routed layout of run 14, drawn from ``build/ranger/final.def``, and ``layout_dual.png`` that of run 17, from ``build/ranger_dual/final.def`` (drawn in run 18). Drawn again from run 14's DEF files, both of run 14's pictures came out byte for byte as those of runs 9 and 12: the moved pin and its rerouted net are below a pixel's 1.9 um.
 
 Run 3 is ``.ci/run`` on a fresh clone with an empty home folder, which took 11 minutes. It changed only the weight-write logic of ``config_registers`` (equal by proof), yet synthesis gave 32,552 cells against 32,351 and the placement moved: utilization 49.8%, densest region 55.6%, and ``clk_core`` +0.066 ns against -0.419 ns in run 2. The worst path is the same control path from ``u_pixel_control.older_lane`` into lane 1. The 0.5 ns swing is taken as the spread of the trial repair's sizing on that path, not as a gain, so it decides nothing by itself.

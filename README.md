@@ -4,7 +4,7 @@ The ranger is the multispectral photon-counting depth and reflectance engine of 
 
 ![Routed layout of run 14](runs/layout.png)
 
-The picture is the routed base revision of run 14 (`runs/index.rst`; `runs/layout_dual.png` is `ranger_dual` of run 14 in the same floorplan): three banks on each of the north and south edges with the pass-through corridor between them, banks 3 and 7 at the east end of the spine 60 um in from the east edge, the pile-up tables west of centre with an 80 um channel between them, and the template beside the corridor.
+The picture is the routed base revision of run 14 (`runs/index.rst`; `runs/layout_dual.png` is `ranger_dual` of run 17 in the same floorplan): three banks on each of the north and south edges with the pass-through corridor between them, banks 3 and 7 at the east end of the spine 60 um in from the east edge, the pile-up tables west of centre with an 80 um channel between them, and the template beside the corridor.
 
 Two revisions are built from one floorplan with identical pin placement. `ranger` is the base revision. `ranger_dual` adds dual return (a second peak outside an exclusion window around the first, its own sub-bin refinement and reflectance fit, and a second 128-bit result beat); its RTL, bench and model changes are patches in `eco/dual_return/` applied to a copy.
 
@@ -12,36 +12,36 @@ Two revisions are built from one floorplan with identical pin placement. `ranger
 
 The RTL is frozen (`TAPS` = 10, RTL unchanged since commit 2a14148), and with it the outline: die 1,712.34 x 1,141.56 um (1.955 mm2), core 1,681.44 x 1,111.32 um.
 
-Both revisions are **signed off**, and the project's own checks pass on both. The layouts are run 14's: run 9's `ranger` and run 12's `ranger_dual` with `clk_reg`'s pin moved two tracks west by the clock-pin clearance stage and its net routed again, so that two free tracks stand beside every clock pin. `make signoff-base` gave SIGNOFF PASS on `ranger` (29 passed, the locked limits being out of reach of the clone it ran in), in run 14 and again on a fresh clone of the release's flow (run 15), and `make dual-signoff` on `ranger_dual` (31 passed; lock, frozen outline, ports, pins and pin order, and record among them). Every own check passed on both final layouts: check-final, scan flush, four-state, TopMetal2 spacing and the clock pin clearance on each, the comparison of the two pin files, and the proofs, which read only the base's RTL. Sign-off reads the kit's own standard-cell Liberty at every corner, as the flow does (run 11).
+Both revisions are **signed off**, and the project's own checks pass on both. The layouts are release 1.2's: run 14's `ranger` (run 9's layout with `clk_reg`'s pin moved two tracks west by the clock-pin clearance stage, so that two free tracks stand beside every clock pin) and run 17's `ranger_dual`, placed without the placer's pin-density inflation so that every region of its placement stays under the floorplan plan's 60%. `make signoff` on one clone at commit 993671b (run 18) rebuilt every database of both from its stages, each bit for bit the one it had before, ran every own check on both (check-final, scan flush, four-state, TopMetal2 spacing, clock pin clearance, the comparison of the two pin files, and the proofs, which read only the base's RTL) and gave SIGNOFF PASS on `ranger` (29 passed) and on `ranger_dual` (30 passed, frozen outline, ports, pins and pin order and record among them); the locked limits are out of reach of a clone, so `lock` is not applicable there. Sign-off reads the kit's own standard-cell Liberty at every corner, as the flow does (run 11).
 
-| target | limit | `ranger`, run 14 | `ranger_dual`, run 14 |
+| target | limit | `ranger`, run 14 | `ranger_dual`, run 17 |
 |---|---|---|---|
-| `clk_core` setup, slow corner | 8.333 ns (120 MHz) | +0.044 ns (0 endpoints miss) | +0.018 ns (0 endpoints miss) |
-| setup, typical and fast corners | | +1.665 ns typical, +2.188 ns fast; `shift` +1.025 ns slow | +1.609 ns typical, +2.152 ns fast; `shift` +0.749 ns slow |
-| hold, every corner and mode | 0 | +0.039 ns (fast, both modes) | +0.042 ns (fast, `func`), +0.048 ns (fast, `shift`) |
+| `clk_core` setup, slow corner | 8.333 ns (120 MHz) | +0.044 ns (0 endpoints miss) | +0.021 ns (0 endpoints miss) |
+| setup, typical and fast corners | | +1.665 ns typical, +2.188 ns fast; `shift` +1.025 ns slow | +1.642 ns typical, +2.175 ns fast; `shift` +0.921 ns slow |
+| hold, every corner and mode | 0 | +0.039 ns (fast, both modes) | +0.044 ns (fast, both modes) |
 | slew and capacitance | Liberty's and the SDC's | no miss | no miss |
-| clock skew, port skew, clock-pin slew at typical | specification | 0.340 ns, 0.160 ns, 139 ps | 0.492 ns, 0.256 ns, 132 ps |
-| DRC (kit deck), LVS, antennas, routing | clean | clean (DRC 0, LVS, antennas, router check 0, no router marker); stricter antenna deck 0 items (run 14's GDS) | clean (DRC 0, LVS, antennas, router check 0, no router marker); stricter antenna deck 0 items (run 14's GDS) |
+| clock skew, port skew, clock-pin slew at typical | specification | 0.340 ns, 0.160 ns, 139 ps | 0.415 ns, 0.190 ns, 96 ps |
+| DRC (kit deck), LVS, antennas, routing | clean | clean (DRC 0, LVS, antennas, router check 0, no router marker); stricter antenna deck 0 items (run 14's GDS) | clean (DRC 0, LVS, antennas, router check 0, no router marker); stricter antenna deck 0 items (run 17's GDS) |
 | equivalence with synthesis and the RTL, gate-level bench, crossings | pass | pass | pass |
-| static IR drop | 3% per rail | 0.39% (4.2 mV) | 0.69% (7.4 mV) |
-| power at slow_1p08V_125C, workload | | 34.75 mW | 35.33 mW |
+| static IR drop | 3% per rail | 0.39% (4.2 mV) | 0.47% (5.0 mV) |
+| power at slow_1p08V_125C, workload | | 34.75 mW | 35.02 mW |
 | events accepted, both lanes on different bands | 2,000 per 1,000 cycles | 2,000 (bench `workload`) | 2,000 (bench `workload`) |
 | pixel close to result | 5,400 cycles | 4,860 | first beat 4,860, second beat 5,068 (bench `dual`) |
 | coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
-| cells | about 32,000, and about 8% more with dual return | 32,552 after synthesis, 40,602 logic cells routed (tree, repair and ECO buffers included) | 34,723 after synthesis (+6.7%), 43,424 logic cells routed |
+| cells | about 32,000, and about 8% more with dual return | 32,552 after synthesis, 40,602 logic cells routed (tree, repair and ECO buffers included) | 34,723 after synthesis (+6.7%), 43,450 logic cells routed |
 | utilization | 50%, about 54% with dual return | 49.8% at global placement, 61.5% routed | 54.9% at global placement, 67.6% routed |
-| region density at global placement | under 60% (floorplan plan) | 54.9% highest | **63.5%** in the pile-up tables' region of the released layout (`signoff/pending`); 58.0% highest in the current flow's placement (run 17, not yet signed off) |
+| region density at global placement | under 60% (floorplan plan) | 54.9% highest | 58.0% highest (release 1.1's layout: 63.5%, placed with the placer's pin-density inflation) |
 | outline and pins | frozen; both revisions alike | 1,712.34 x 1,141.56 um | equal to the base: sign-off's frozen check and `make dual-pins` (383 lines alike) |
 | clock pins | two free tracks beside each (run 5) | nearest same-layer pin three tracks away or more (`make pin-clearance`) | the same pins |
 | scan chains | 8, balanced within one flop | 489 and 490 flops, flushed on the final netlist | 567 flops each, flushed on the final netlist |
 | TopMetal2 wide-metal spacing | 5 um | no line over 5 um wide | no line over 5 um wide |
 
-The base's layout is run 14's: run 7's database (flow of commit e8617f7 on the frozen RTL) through the ECO stage, the clock-pin stage with its antenna margin (commit 1bc64a6, run 9), the trim stage (no change) and the clock-pin clearance stage of commit f50b871. A fresh clone of commit 70edb36 rebuilt every database up to the clock-pin stage's and run 9's GDS bit for bit (run 13), run 14 continued that clone, and a fresh clone of commit ed30ba7, with release 1.1's flow, rebuilt every database of run 14 and its GDS bit for bit and signed it off (`make signoff-base`, run 15). `ranger_dual`'s layout is run 14's: run 8's routed database (flow of commit c284b04), the ECO stage's first round from run 10 and its rounds 2 and 3, the clock-pin stage and the trim stage of commits a643033 to f74918e (run 12), and the clock-pin clearance stage. The figures are sign-off's on the kit's Liberty; `runs/signoff.csv` holds the base's figures recorded in run 11, which run 14's equal within the record check's 2% (to the precision above, exactly), and since run 17 the figures of `ranger_dual`'s new layout, not those of its released one. `runs/006-wire-correlation.rst` to `runs/017-dual-placement-density.rst` give the diagnosis, the fixes and the clean-checkout runs.
+The base's layout is run 14's: run 7's database (flow of commit e8617f7 on the frozen RTL) through the ECO stage, the clock-pin stage with its antenna margin (commit 1bc64a6, run 9), the trim stage (no change) and the clock-pin clearance stage of commit f50b871. A fresh clone of commit 70edb36 rebuilt every database up to the clock-pin stage's and run 9's GDS bit for bit (run 13), run 14 continued that clone, a fresh clone of commit ed30ba7, with release 1.1's flow, rebuilt every database of run 14 and its GDS bit for bit and signed it off (`make signoff-base`, run 15), and run 18 did so again at commit 993671b. `ranger_dual`'s layout is run 17's: every stage from placement on, with `make dual-signoff` in a clone of commit 926bdbf (the clone of runs 13 and 16, whose synthesis, floorplan and grid databases were run 16's from an empty build folder), and every database the same again in run 18's `make signoff`. The figures are sign-off's on the kit's Liberty, and `runs/signoff.csv` holds them: the base's as recorded in run 11, which run 14's equal within the record check's 2% (to the precision above, exactly), and `ranger_dual`'s as recorded in run 17. `runs/006-wire-correlation.rst` to `runs/018-release-1.2.rst` give the diagnosis, the fixes and the clean-checkout runs.
 
-`signoff run --release` on run 14's layouts, with the flow and sign-off configuration of commit 38b30fb, gave SIGNOFF PASS on `ranger` (30 checks passed, lock and record among them) and on `ranger_dual` (31 passed, lock, frozen and record among them). The command leaves the kit's extra DRC rules out at over 10,000 cells (its note).
+`signoff run --release` on release 1.2's layouts, with the flow and sign-off configuration of commit 993671b, gave SIGNOFF PASS on `ranger` (30 checks passed, lock and record among them) and on `ranger_dual` (31 passed, lock, frozen and record among them), in run 18. The command leaves the kit's extra DRC rules out at over 10,000 cells (its note).
 
-**Release 1.1** is declared on these results, from commit 38b30fb's flow and configuration: both revisions signed off from one floorplan with identical pin placement, and every own check passing on both. It replaces release 1.0 (commit 8e1b988, runs 9 and 12), whose `clk_reg` pin stood one and two Metal2 tracks from `pt_out[62]` and `pt_out[15]`; the two releases' pin files differ in that line alone (`clk_reg` at x 888.000 um then, 887.040 um now). Its layouts are run 14's `ranger`, which release 1.1's flow rebuilds bit for bit from a clean checkout (run 15), and run 14's `ranger_dual`, built stage by stage over runs 8, 10, 12 and 14 and not rebuilt from a clean checkout. It carries the open items below.
+**Release 1.2** is declared on these results, from commit 993671b's flow and configuration: both revisions signed off from one floorplan with identical pin placement, every own check passing on both, and both rebuilt by one `make signoff` in one clone. It replaces release 1.1 (commit 38b30fb, run 14), whose `ranger_dual` was placed with the placer's pin-density inflation and filled the pile-up tables' channel to 63.5% against the floorplan plan's 60%. The base's layout, both pin files and the base's views are release 1.1's; `ranger_dual`'s layout and views are new. Release 1.1 replaced release 1.0 (commit 8e1b988, runs 9 and 12), whose `clk_reg` pin stood one and two Metal2 tracks from `pt_out[62]` and `pt_out[15]`. Release 1.2 carries the open items below.
 
 ## Using it
 
@@ -73,7 +73,7 @@ Other targets:
 
 - `make views` builds the hand-off views of both revisions and checks that each timing model's clock-to-output delays fall from slow to typical to fast (`doc/integration.rst`).
 - `make correlate` fits the layer resistance and capacitance of `flow/layer_rc.tcl` to the extraction of the routed base (`runs/006-wire-correlation.rst`).
-- `make antenna-strict` runs a stricter copy of the kit's antenna deck (a driver counts only where a lower layer joins it) on the final GDS, outside CI; on run 14's GDS of each revision (`BUILD_DIR=build/ranger_dual ANTENNA_DIR=build/antenna_dual` for `ranger_dual`) it reported nothing, as on runs 9 and 12.
+- `make antenna-strict` runs a stricter copy of the kit's antenna deck (a driver counts only where a lower layer joins it) on the final GDS, outside CI; on release 1.2's GDS of each revision (run 14's `ranger` and run 17's `ranger_dual`, with `BUILD_DIR=build/ranger_dual ANTENNA_DIR=build/antenna_dual` for `ranger_dual`) it reported nothing, as on runs 9, 12 and 14.
 - `make check-floorplan-fault`, `make scan-flush-fault`, `make tm2-spacing-fault`, `make pin-compare-fault`, `make pin-clearance-fault` and `make dual-check-floorplan-fault` show the project's own checks failing on a bad input.
 
 The functional SDC sets no limit on clock slew, so there is no clock-slew script of the project's own.
@@ -96,13 +96,11 @@ The functional SDC sets no limit on clock slew, so there is no clock-slew script
 
 ## Open items
 
-`signoff/pending` lists every item that is not met, with its figure and cause:
-
-- `dual_region_density`: the pile-up tables' region of `ranger_dual`'s released placement is at 63.5% against the floorplan plan's 60%. The placer's pin-density inflation had raised its target from 0.56 to 0.62. Of four further attempts judged at placement, the two without that inflation met the limit; the flow now places the revision so (commit 926bdbf, highest region 58.0%, and at global route -0.083 ns against -0.872 ns of setup and no hold miss, `runs/017-dual-placement-density.rst`). That layout, built from a clean checkout, gives SIGNOFF PASS (run 17: setup +0.021 ns, hold +0.044 ns, 35.02 mW; 29 checks, with `--record`); the item stays open until it is released in place of run 14's. `runs/signoff.csv` holds run 17's figures for `ranger_dual`.
+`signoff/pending` lists every item that is not met, with its figure and cause. It is empty: its last row, `dual_region_density` (release 1.1's `ranger_dual` placed at 63.5% in the pile-up tables' region against the floorplan plan's 60%), closed with release 1.2, whose `ranger_dual` is placed at 58.0% at most (`runs/017-dual-placement-density.rst`).
 
 Open, and not in `signoff/pending` because no check of either kind fails on it:
 
-- `make signoff` for both revisions was not run from one clean checkout. The base's `make signoff-base` was, on a fresh clone of the release's flow (run 15: every database bit for bit run 14's, SIGNOFF PASS, every own check passing). `ranger_dual` from a clean checkout (run 16) reproduced run 8's databases bit for bit up to detailed routing and was stopped in its ECO stage when the revision's placement changed; run 17 built the new placement's layout in the same clone with `make dual-signoff` (7 hours, every own check passing, SIGNOFF PASS with `--record`). One `make signoff` over both revisions in one clone, at the current commit, is still to run. Its released layout was built stage by stage over runs 8, 10, 12 and 14, the ECO stage resumed at round 2 from run 10's round-1 database (`ECO_RESUME=1`).
+- `make signoff` over both revisions ran in one clone at commit 993671b (run 18), but its build folder held the databases of runs 13 to 17 of the committed flow in that clone, whose build folder began empty in run 13; make reran each stage whose inputs had changed, and each came out bit for bit the database before. A run of both revisions from an empty build folder takes about eight hours at 8 threads, longer than a working session, and has not been made in one piece: the base's was (runs 13 and 15), and `ranger_dual`'s was split over runs 16 and 17, the placement changing between them.
 
 Known weaknesses that no check fails on:
 
@@ -115,7 +113,7 @@ Known weaknesses that no check fails on:
 - The shift SDC's hold exception on the register-port captures rests on the scan flop's function (with `scan_en` high it takes SCD), which the scan flush exercises on every chain. No assertion checks those D pins in shift mode.
 - The scan flush runs without delays, so it shows the chains' order and length but not their timing.
 - The hand-off timing models hold no derates, and the SDC views serve the block's own timing.
-- `ranger_dual`'s clock skew is 0.492 ns (port skew 0.256 ns) against the base's 0.340 ns; sign-off's clock checks pass it. Banks 0 and 1 are clocked 0.19 to 0.34 ns after banks 2 to 7, behind a chain of balancing buffers in the west half of the tree, and the search unit's larger gated branch spreads 0.45 ns (`runs/014-clock-pin-clearance.rst`); why the tree builder balanced the west half so was not traced.
+- `ranger_dual`'s clock skew is 0.415 ns (port skew 0.190 ns) against the base's 0.340 ns; sign-off's clock checks pass it. In run 17's layout banks 0 and 1 are clocked 0.09 to 0.27 ns after banks 2 to 7 at the slow corner (`scripts/clock_arrivals.tcl`: 3.00 to 3.04 ns against 2.76 to 2.93 ns), and the search unit's larger gated branch spreads 0.35 ns. In release 1.1's layout the figures were 0.492 ns and 0.256 ns, with a chain of balancing buffers in the west half of the tree ahead of banks 0 and 1 (`runs/014-clock-pin-clearance.rst`); why the tree builder balances the west half so was not traced in either.
 - The placement stage's 2 um exclusion around the clock pins does not bind the mirrored pass-through outputs, so a fresh placement puts `pt_out[62]` and `pt_out[15]` beside `clk_reg` again; the clock-pin clearance stage moves `clk_reg` only after routing, with one net routed again. Fixing the placement itself would change the base's placement and every later stage of both revisions.
 - The trim stage repairs setup only, by single size steps on the worst path; a hold miss after the clock-pin stage would stop no stage and show only in the final report and sign-off.
 - `ECO_RESUME` relies on each ECO round giving the same database at a fixed thread count, as the base's rebuild showed for every stage; the resumed round 1 of run 12 gave the same extracted figures as run 10's, which is all that was compared.
