@@ -38,7 +38,7 @@ export THREADS TAPS RTL_FILES BUILD_DIR CLOCK_PERIOD
 export UTILIZATION ASPECT CORE_MARGIN CORRIDOR MACRO_GAP MACRO_HALO BANK_STRIP TABLE_CHANNEL EAST_CHANNEL SIGNAL_LAYERS
 export PLACE_DENSITY PLACE_ARGS FUNC_SDC FROZEN_DEF FROZEN_PINS
 
-.PHONY: correlate antenna-strict proofs signoff-base all synth floorplan pdn place resize cts grt route eco clockfix trim pinclear final gds scan-flush scan-flush-fault tm2-spacing tm2-spacing-fault check-final place-netlist signoff check-floorplan check-floorplan-fault four-state ci clean FORCE
+.PHONY: correlate antenna-strict proofs signoff-base all synth floorplan pdn place resize cts grt route eco clockfix trim pinclear final gds scan-flush scan-flush-fault tm2-spacing tm2-spacing-fault check-final place-netlist signoff check-floorplan check-floorplan-fault four-state ci stamp-inputs stamp-inputs-fault clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth.v
@@ -90,7 +90,7 @@ $(STAMP_DIR)/route: $(BUILD_DIR)/grt.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/routing_layers.tcl flow/route.tcl,THREADS=$(THREADS))
 
 $(STAMP_DIR)/eco: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$< $(BUILD_DIR)/route_drc.rpt flow/setup.tcl flow/corners.tcl flow/layer_rc.tcl flow/routing_layers.tcl flow/extract.tcl flow/markers.tcl flow/eco.tcl $(FUNC_SDC),THREADS=$(THREADS))
+	$(call stamp,$< $(BUILD_DIR)/route_drc.rpt flow/setup.tcl flow/corners.tcl flow/layer_rc.tcl flow/routing_layers.tcl flow/extract.tcl flow/stage_report.tcl flow/markers.tcl flow/eco.tcl $(FUNC_SDC),THREADS=$(THREADS))
 
 $(STAMP_DIR)/clockfix: $(BUILD_DIR)/eco.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/routing_layers.tcl flow/extract.tcl flow/markers.tcl flow/clockfix.tcl $(FUNC_SDC),THREADS=$(THREADS))
@@ -206,11 +206,12 @@ tm2-spacing-fault:
 	$(PYTHON_EXE) scripts/tm2_spacing.py tests/cases/tm2_spacing_good.gds
 
 # CONTINUOUS INTEGRATION
-# The bench with its mutants on the RTL, the flow through global placement,
+# The stage stamps' file lists, the bench with its mutants on the RTL, the flow through global placement,
 # the floorplan and scan checks, the constraints on the placed design, the
 # four-state reset check, the TopMetal2 and clock pin checks on their own
 # cases, and the dual-return revision's bench on its patched copy.
 ci:
+	$(MAKE) stamp-inputs-fault
 	signoff run signoff/ranger.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 	$(MAKE) place
 	$(MAKE) check-floorplan
@@ -222,6 +223,19 @@ ci:
 	$(MAKE) pin-clearance-fault
 	$(MAKE) dual-src
 	signoff run signoff/ranger_dual.toml --only design,bench -j $(THREADS) --out build/signoff/ci-dual
+
+# Every flow file that a stage's script reads is in that stage's stamp. The
+# check must fail on a copy of the Makefile whose ECO stamp leaves out the
+# report script, as it did up to release 1.2.
+stamp-inputs:
+	python3 scripts/stamp_inputs.py Makefile
+
+stamp-inputs-fault: stamp-inputs
+	@mkdir -p $(FAULT_DIR)
+	sed 's| flow/stage_report.tcl flow/markers.tcl flow/eco.tcl | flow/markers.tcl flow/eco.tcl |' Makefile > $(FAULT_DIR)/Makefile.unstamped
+	! cmp -s Makefile $(FAULT_DIR)/Makefile.unstamped
+	! python3 scripts/stamp_inputs.py $(FAULT_DIR)/Makefile.unstamped > $(FAULT_DIR)/stamp_inputs.log
+	grep 'FAIL stage eco reads flow/stage_report.tcl' $(FAULT_DIR)/stamp_inputs.log
 
 # The placed netlist, for the scan flush before routing.
 place-netlist:

@@ -49,6 +49,7 @@ The project needs the IHP SG13G2 PDK under `$PDK_ROOT`, Yosys, OpenROAD, Verilat
 
 The test command is `make ci`, which `.ci/run` calls. It runs:
 
+- `make stamp-inputs-fault`: every flow file that a stage's script reads must be in that stage's stamp (`scripts/stamp_inputs.py`), and the check must fail on a copy of the Makefile whose ECO stamp leaves out the report script
 - `signoff run signoff/ranger.toml --only lock,design,bench,coverage,mutants` on the RTL
 - the flow through global placement (`make place`)
 - `make check-floorplan`, the project's own check of utilization, outline, macro orientation and spacing, keep-outs, pin sides and layers, routing layers, region density, supply connections and scan chains
@@ -104,7 +105,7 @@ Open, and not in `signoff/pending` because no check of either kind fails on it:
 
 Known weaknesses that no check fails on:
 
-- The ECO stage's stamp leaves out `flow/stage_report.tcl`, which only formats its timing reports, so a change there does not run the stage again. Both revisions' ECO reports were written before commit 9d69f89 and give the recovery checks' group under the label `path delay`.
+- Up to release 1.2 the ECO stage's stamp left out `flow/stage_report.tcl`, which formats its timing reports, so the change of that script in commit 9d69f89 did not run the stage again, and both released layouts' ECO reports give the recovery checks' group under the label `path delay`. The stamp now lists it, and `make stamp-inputs` (in CI) checks every stage's stamp against the files its script reads. A build folder made before this change runs the ECO stage once more.
 - Diodes stand at macro inputs on nets over 100 um, on the assumption that every SRAM input presents at least 0.1 um2 of gate. The SRAM abstracts carry no antenna values.
 - Three mutants survive the base bench (write_event without reset, a table word loaded in every state, a reflectance store stage). `proofs/run.sh` proves each equivalent in functional mode under stated conditions, part of which (idle units after reset, the table units ignoring an address without `table_enable`, the result buffer's handshake) is argued from the RTL, not proved.
 - The write latency of an uncontended event (5 cycles, limit 6) is proved formally on the lanes, crossbar and one bank, not measured by the bench, because sign-off does not allow the bench to reach inside the design.
