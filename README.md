@@ -12,7 +12,7 @@ Two revisions are built from one floorplan with identical pin placement. `ranger
 
 The RTL is frozen (`TAPS` = 10, RTL unchanged since commit 2a14148), and with it the outline: die 1,712.34 x 1,141.56 um (1.955 mm2), core 1,681.44 x 1,111.32 um.
 
-Both revisions are **signed off**, and the project's own checks pass on both. The layouts are release 1.2's: run 14's `ranger` (run 9's layout with `clk_reg`'s pin moved two tracks west by the clock-pin clearance stage, so that two free tracks stand beside every clock pin) and run 17's `ranger_dual`, placed without the placer's pin-density inflation so that every region of its placement stays under the floorplan plan's 60%. `make signoff` on one clone at commit 993671b (run 18) rebuilt every database of both from its stages, each bit for bit the one it had before, ran every own check on both (check-final, scan flush, four-state, TopMetal2 spacing, clock pin clearance, the comparison of the two pin files, and the proofs, which read only the base's RTL) and gave SIGNOFF PASS on `ranger` (29 passed) and on `ranger_dual` (30 passed, frozen outline, ports, pins and pin order and record among them); the locked limits are out of reach of a clone, so `lock` is not applicable there. Sign-off reads the kit's own standard-cell Liberty at every corner, as the flow does (run 11).
+Both revisions are **signed off**, and the project's own checks pass on both. The layouts are release 1.2's: run 14's `ranger` (run 9's layout with `clk_reg`'s pin moved two tracks west by the clock-pin clearance stage, so that two free tracks stand beside every clock pin) and run 17's `ranger_dual`, placed without the placer's pin-density inflation so that every region of its placement stays under the floorplan plan's 60%. `make signoff` on one clone at commit 993671b (run 18) reran each stage of both whose inputs had changed (placement to global route, trim, final and the GDS), each database bit for bit the one before, ran every own check on both (check-final, scan flush, four-state, TopMetal2 spacing, clock pin clearance, the comparison of the two pin files, and the proofs, which read only the base's RTL) and gave SIGNOFF PASS on `ranger` (29 passed) and on `ranger_dual` (30 passed, frozen outline, ports, pins and pin order and record among them); the locked limits are out of reach of a clone, so `lock` is not applicable there. Sign-off reads the kit's own standard-cell Liberty at every corner, as the flow does (run 11).
 
 | target | limit | `ranger`, run 14 | `ranger_dual`, run 17 |
 |---|---|---|---|
