@@ -118,4 +118,4 @@ What was not done
 
 - The clone's build folder was not empty at the start of run 18: its databases come from runs 13 to 17 of the committed flow in the same clone, whose build folder began empty in run 13, and make reran each stage whose inputs had changed. A ``make signoff`` of both revisions from an empty build folder would take about eight hours at 8 threads (run 13 took 2.5 hours, run 17 5 hours from placement on), longer than a working session, and has not been run in one piece.
 - The release runs read ``build/`` of the project, not the clone; their layouts have the clone's checksums.
-- The ECO stage's reports of both revisions still carry the old label (README, known weaknesses).
+- The ECO stage's stamp left out the report script, so the ECO reports of both revisions carried the old label in this run; run 19 ran the stage again under a completed stamp.

@@ -37,7 +37,7 @@ Both revisions are **signed off**, and the project's own checks pass on both. Th
 | scan chains | 8, balanced within one flop | 489 and 490 flops, flushed on the final netlist | 567 flops each, flushed on the final netlist |
 | TopMetal2 wide-metal spacing | 5 um | no line over 5 um wide | no line over 5 um wide |
 
-The base's layout is run 14's: run 7's database (flow of commit e8617f7 on the frozen RTL) through the ECO stage, the clock-pin stage with its antenna margin (commit 1bc64a6, run 9), the trim stage (no change) and the clock-pin clearance stage of commit f50b871. A fresh clone of commit 70edb36 rebuilt every database up to the clock-pin stage's and run 9's GDS bit for bit (run 13), run 14 continued that clone, a fresh clone of commit ed30ba7, with release 1.1's flow, rebuilt every database of run 14 and its GDS bit for bit and signed it off (`make signoff-base`, run 15), and run 18 did so again at commit 993671b. `ranger_dual`'s layout is run 17's: every stage from placement on, with `make dual-signoff` in a clone of commit 926bdbf (the clone of runs 13 and 16, whose synthesis, floorplan and grid databases were run 16's from an empty build folder), and every database the same again in run 18's `make signoff`. The figures are sign-off's on the kit's Liberty, and `runs/signoff.csv` holds them: the base's as recorded in run 11, which run 14's equal within the record check's 2% (to the precision above, exactly), and `ranger_dual`'s as recorded in run 17. `runs/006-wire-correlation.rst` to `runs/018-release-1.2.rst` give the diagnosis, the fixes and the clean-checkout runs.
+The base's layout is run 14's: run 7's database (flow of commit e8617f7 on the frozen RTL) through the ECO stage, the clock-pin stage with its antenna margin (commit 1bc64a6, run 9), the trim stage (no change) and the clock-pin clearance stage of commit f50b871. A fresh clone of commit 70edb36 rebuilt every database up to the clock-pin stage's and run 9's GDS bit for bit (run 13), run 14 continued that clone, a fresh clone of commit ed30ba7, with release 1.1's flow, rebuilt every database of run 14 and its GDS bit for bit and signed it off (`make signoff-base`, run 15), and run 18 did so again at commit 993671b. `ranger_dual`'s layout is run 17's: every stage from placement on, with `make dual-signoff` in a clone of commit 926bdbf (the clone of runs 13 and 16, whose synthesis, floorplan and grid databases were run 16's from an empty build folder), and every database the same again in run 18's `make signoff`. The figures are sign-off's on the kit's Liberty, and `runs/signoff.csv` holds them: the base's as recorded in run 11, which run 14's equal within the record check's 2% (to the precision above, exactly), and `ranger_dual`'s as recorded in run 17. `runs/006-wire-correlation.rst` to `runs/019-eco-stamp.rst` give the diagnosis, the fixes and the clean-checkout runs; in run 19 both revisions' ECO stages ran again under a stamp that now lists the report script they read, and wrote every database bit for bit as before.
 
 `signoff run --release` on release 1.2's layouts, with the flow and sign-off configuration of commit 993671b, gave SIGNOFF PASS on `ranger` (30 checks passed, lock and record among them) and on `ranger_dual` (31 passed, lock, frozen and record among them), in run 18. The command leaves the kit's extra DRC rules out at over 10,000 cells (its note).
 
@@ -105,7 +105,6 @@ Open, and not in `signoff/pending` because no check of either kind fails on it:
 
 Known weaknesses that no check fails on:
 
-- Up to release 1.2 the ECO stage's stamp left out `flow/stage_report.tcl`, which formats its timing reports, so the change of that script in commit 9d69f89 did not run the stage again, and both released layouts' ECO reports give the recovery checks' group under the label `path delay`. The stamp now lists it, and `make stamp-inputs` (in CI) checks every stage's stamp against the files its script reads. A build folder made before this change runs the ECO stage once more.
 - Diodes stand at macro inputs on nets over 100 um, on the assumption that every SRAM input presents at least 0.1 um2 of gate. The SRAM abstracts carry no antenna values.
 - Three mutants survive the base bench (write_event without reset, a table word loaded in every state, a reflectance store stage). `proofs/run.sh` proves each equivalent in functional mode under stated conditions, part of which (idle units after reset, the table units ignoring an address without `table_enable`, the result buffer's handshake) is argued from the RTL, not proved.
 - The write latency of an uncontended event (5 cycles, limit 6) is proved formally on the lanes, crossbar and one bank, not measured by the bench, because sign-off does not allow the bench to reach inside the design.
