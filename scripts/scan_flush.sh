@@ -26,6 +26,12 @@ rm -f "$out/scan_chains.svh" "$out/scan_flush.vvp" "$out/run.log"
 # Every line of the report must name one of chains 0 to 7, each once, ending
 # on a scan flop of the netlist, and the report's lockup latches must be the
 # netlist's. The bench gets each chain's flop count as its shift length.
+# IDLE ASSERTION
+# The shift constraints (sdc/ranger_shift.sdc, section REGISTER PORT TO CORE)
+# check no hold at the D pins of u_config.access_* and of the request
+# synchronizer's first stage, on the ground that these flops take SCD while
+# shifting. The bench gets their SCE pins and asserts each high at every shift
+# edge; the netlist must hold at least one such flop.
 awk -v chains=8 -v svh="$out/scan_chains.svh" '
   FNR == NR {
     if ($1 ~ /^sg13g2_sdf/) {
@@ -33,6 +39,7 @@ awk -v chains=8 -v svh="$out/scan_chains.svh" '
       sub(/^\\/, "", name)
       flop[name] = 1
       flops++
+      if (name ~ /^u_config\.(access_|u_request_sync\.first_stage)/) idle[idles++] = name
     }
     if ($1 ~ /^sg13g2_dll/) netlist_latches++
     next
@@ -65,6 +72,10 @@ awk -v chains=8 -v svh="$out/scan_chains.svh" '
       print "no scan flops in the netlist"
       bad = 1
     }
+    if (idles == 0) {
+      print "no flop of the shift constraints hold exception (u_config.access_*, u_config.u_request_sync.first_stage*) in the netlist"
+      bad = 1
+    }
     if (netlist_latches + 0 != report_latches + 0) {
       print "the netlist holds " netlist_latches + 0 " lockup latches, the report " report_latches + 0
       bad = 1
@@ -85,6 +96,15 @@ awk -v chains=8 -v svh="$out/scan_chains.svh" '
       printf "assign chain_end[%d] = dut.\\%s .Q;\n", chain, end_of[chain] > svh
       printf "scan_flush: chain %d, %d flops, ends at %s\n", chain, length_of[chain], end_of[chain]
     }
+    printf "localparam int IDLE_FLOPS = %d;\n", idles > svh
+    printf "wire [IDLE_FLOPS-1:0] idle_select;\n" > svh
+    for (i = 0; i < idles; i++)
+      printf "assign idle_select[%d] = dut.\\%s .SCE;\n", i, idle[i] > svh
+    printf "function automatic string idle_name(int index);\n  case (index)\n" > svh
+    for (i = 0; i < idles; i++)
+      printf "    %d: return \"%s\";\n", i, idle[i] > svh
+    printf "    default: return \"\";\n  endcase\nendfunction\n" > svh
+    printf "scan_flush: %d flops whose D the shift constraints leave without hold check\n", idles
   }' "$netlist" "$report" || { echo "SCAN FLUSH FAIL $report does not describe $netlist"; exit 1; }
 
 # NETLIST COPY

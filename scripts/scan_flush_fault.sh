@@ -99,3 +99,35 @@ if ! grep -q "^  chain $chain gives its bits back unchanged after $shorter cycle
   exit 1
 fi
 echo "SCAN FLUSH FAULT PASS chain $chain found one flop short"
+
+# IDLE ASSERTION
+# A copy whose u_config.access_write_reg has SCE tied low takes D while
+# shifting: the flush must fail and name that flop's SCE.
+python3 - "$netlist" "$out/idle_low.v" <<'EOF' || { echo "SCAN FLUSH FAULT FAIL cannot tie SCE low in $netlist"; exit 1; }
+import re
+import sys
+
+netlist, copy = sys.argv[1:]
+lines = open(netlist).read().split("\n")
+inside = False
+for number, line in enumerate(lines):
+    if re.match(r"^\s*sg13g2_sdf\w+\s+\\u_config\.access_write_reg\s", line):
+        inside = True
+    if inside and ".SCE(" in line:
+        lines[number] = re.sub(r"\.SCE\([^()]*\)", ".SCE(1'b0)", line)
+        open(copy, "w").write("\n".join(lines))
+        sys.exit(0)
+sys.exit("no SCE pin of u_config.access_write_reg")
+EOF
+status=0
+SCAN_FLUSH_DIR=$out/idle bash "$root/scripts/scan_flush.sh" "$out/idle_low.v" "$report" > "$out/idle.log" 2>&1 || status=$?
+grep -E 'SCE|SCAN FLUSH' "$out/idle.log" || true
+if [ $status -eq 0 ]; then
+  echo "SCAN FLUSH FAULT FAIL the flush passed with SCE low on u_config.access_write_reg"
+  exit 1
+fi
+if ! grep -q "^scan_flush: SCE of u_config.access_write_reg not high at" "$out/idle.log"; then
+  echo "SCAN FLUSH FAULT FAIL the flush did not name the SCE of u_config.access_write_reg"
+  exit 1
+fi
+echo "SCAN FLUSH FAULT PASS SCE low on u_config.access_write_reg found"

@@ -9,6 +9,9 @@ localparam real PERIOD = 50.0;
 // EXPECTED CHAINS
 // The script writes LENGTHS (16 bits a chain, chain 0 lowest) and wires
 // chain_end to the Q of each chain's last flop, as the chain report names them.
+// It also wires idle_select to the SCE pins of the IDLE_FLOPS flops whose D
+// pins the shift constraints leave without a hold check, and names them in
+// idle_name.
 // A lockup latch is open while the clock of the flop before it is low, so it
 // hands the bit on within the same cycle and adds nothing to the shift length.
 `include "scan_chains.svh"
@@ -80,6 +83,8 @@ ranger dut (
 reg [CHAINS-1:0] sent [0:MAX_CYCLES-1];
 reg [CHAINS-1:0] seen [0:MAX_CYCLES-1];
 reg [CHAINS-1:0] astray = 0;   // scan_out differs from the named end flop
+int idle_low [IDLE_FLOPS];      // shift edges at which the flop would take D
+int idle_edges = 0;
 
 initial begin
   #1;
@@ -91,7 +96,13 @@ initial begin
     end
     scan_in = $random(seed);
     sent[cycle] = scan_in;
-    #(PERIOD / 4) clock = 1'b1;
+    #(PERIOD / 4);
+    // IDLE ASSERTION: each of these flops takes SCD, not D, at this edge.
+    for (int flop = 0; flop < IDLE_FLOPS; flop++) begin
+      if (idle_select[flop] !== 1'b1) idle_low[flop]++;
+    end
+    idle_edges++;
+    clock = 1'b1;
     #(PERIOD / 2) clock = 1'b0;
   end
   check;
@@ -168,8 +179,22 @@ task automatic check;
     diagnose(chain);
   end
 
-  if (failed != 0) begin
-    $display("SCAN FLUSH FAIL %0d of %0d chains", failed, CHAINS);
+  wrong = 0;
+  for (int flop = 0; flop < IDLE_FLOPS; flop++) begin
+    if (idle_low[flop] != 0) begin
+      $display("scan_flush: SCE of %s not high at %0d of %0d shift edges, so its D is not idle",
+        idle_name(flop), idle_low[flop], idle_edges);
+      wrong++;
+    end
+  end
+  if (wrong == 0) begin
+    $display("scan_flush: SCE high at all %0d shift edges on the %0d flops whose D has no hold check in shift",
+      idle_edges, IDLE_FLOPS);
+  end
+
+  if (failed != 0 || wrong != 0) begin
+    $display("SCAN FLUSH FAIL %0d of %0d chains, %0d of %0d flops with D not idle", failed, CHAINS, wrong,
+      IDLE_FLOPS);
     $fatal(1);
   end
   $display("SCAN FLUSH PASS %0d chains, %0d shift cycles, seed %0d", CHAINS, cycles, first_seed);

@@ -55,7 +55,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 - `make check-floorplan`, the project's own check of utilization, outline, macro orientation and spacing, keep-outs, pin sides and layers, routing layers, region density, supply connections and scan chains
 - `signoff run signoff/ranger.toml --early build/ranger/place.odb`, the constraints on the placed design
 - `make four-state`, an Icarus four-state simulation in which no control output may be unknown after reset
-- the scan flush (`scripts/scan_flush.sh`) on the placed netlist
+- the scan flush (`scripts/scan_flush.sh`) on the placed netlist: every chain's order and length, and an assertion that the 31 flops whose D pins the shift constraints leave without a hold check (`u_config.access_*` and the request synchronizer's first stage) have SCE high at every shift edge, so that they take SCD
 - `make tm2-spacing-fault`, the TopMetal2 check on a case that breaks the rule and one that keeps it
 - `make pin-clearance-fault`, the clock pin clearance check on a case that keeps two free tracks and one that does not
 - `make dual-src` and `signoff run signoff/ranger_dual.toml --only design,bench`, the dual-return bench on the patched copy
@@ -75,7 +75,7 @@ Other targets:
 - `make views` builds the hand-off views of both revisions and checks that each timing model's clock-to-output delays fall from slow to typical to fast (`doc/integration.rst`).
 - `make correlate` fits the layer resistance and capacitance of `flow/layer_rc.tcl` to the extraction of the routed base (`runs/006-wire-correlation.rst`).
 - `make antenna-strict` runs a stricter copy of the kit's antenna deck (a driver counts only where a lower layer joins it) on the final GDS, outside CI; on release 1.2's GDS of each revision (run 14's `ranger` and run 17's `ranger_dual`, with `BUILD_DIR=build/ranger_dual ANTENNA_DIR=build/antenna_dual` for `ranger_dual`) it reported nothing, as on runs 9, 12 and 14.
-- `make check-floorplan-fault`, `make scan-flush-fault`, `make tm2-spacing-fault`, `make pin-compare-fault`, `make pin-clearance-fault` and `make dual-check-floorplan-fault` show the project's own checks failing on a bad input.
+- `make check-floorplan-fault`, `make scan-flush-fault`, `make tm2-spacing-fault`, `make pin-compare-fault`, `make pin-clearance-fault` and `make dual-check-floorplan-fault` show the project's own checks failing on a bad input (`make scan-flush-fault` on two: a chain one flop short, and `u_config.access_write_reg` with SCE tied low).
 
 The functional SDC sets no limit on clock slew, so there is no clock-slew script of the project's own.
 
@@ -110,7 +110,6 @@ Known weaknesses that no check fails on:
 - The write latency of an uncontended event (5 cycles, limit 6) is proved formally on the lanes, crossbar and one bank, not measured by the bench, because sign-off does not allow the bench to reach inside the design.
 - The clock tree clocks the macros on average 0.15 ns after the registers, not balanced or slightly early as the specification plans; timing is met regardless (`runs/007-correlated-layout.rst`).
 - The bench runs only at `TAPS` = 10 and at the nominal clock periods.
-- The shift SDC's hold exception on the register-port captures rests on the scan flop's function (with `scan_en` high it takes SCD), which the scan flush exercises on every chain. No assertion checks those D pins in shift mode.
 - The scan flush runs without delays, so it shows the chains' order and length but not their timing.
 - The hand-off timing models hold no derates, and the SDC views serve the block's own timing.
 - `ranger_dual`'s clock skew is 0.415 ns (port skew 0.190 ns) against the base's 0.340 ns; sign-off's clock checks pass it. In run 17's layout banks 0 and 1 are clocked 0.09 to 0.27 ns after banks 2 to 7 at the slow corner (`scripts/clock_arrivals.tcl`: 3.00 to 3.04 ns against 2.76 to 2.93 ns), and the search unit's larger gated branch spreads 0.35 ns. In release 1.1's layout the figures were 0.492 ns and 0.256 ns, with a chain of balancing buffers in the west half of the tree ahead of banks 0 and 1 (`runs/014-clock-pin-clearance.rst`); why the tree builder balances the west half so was not traced in either.
