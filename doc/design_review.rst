@@ -112,7 +112,7 @@ A second peak exactly at ``k*`` ± ``WINDOW`` and one bin outside it is still a 
    * - D2
      - The size estimate is 2,300 cells, 7.1% of the 32,552 of the base, but 56,000 um2, 10.8% of its 518,746 um2, because 612 scan flops of about 63.5 um2 make up most of it. Over the 1,042,019 um2 of core less macros that gives 55.2% at global placement, above the requirements' 54% and the section "Floorplan", which still says 54%. An area growth of 8% would give 53.8%, and 54% leaves room for about 43,900 um2. All of it lands in the search unit across the centre, where every region must stay below 60%.
      - medium
-     - The 16-entry line and ``WINDOW`` of 0 to 15 stay, so the ``DUAL`` format is unchanged. Synthesis gives 34,723 cells against 32,552 (+6.7%), and the specification gives about 55% utilization as an estimate, measured by the floorplan check at global placement of ``ranger_dual``. At that area the placer's pin-density inflation raised its density target from 0.56 to 0.62, and the pile-up tables' channel filled to 63.5% (run 8). The revision is now placed without the inflation, at 0.57: every region 58.0% or less (run 17).
+     - The 16-entry line and ``WINDOW`` of 0 to 15 stay, so the ``DUAL`` format is unchanged. Synthesis gives 34,723 cells against 32,552 (+6.7%), and the specification gives about 55% utilization as an estimate, measured by the floorplan check at global placement of ``ranger_dual``. At that area the placer's pin-density inflation raised its density target from 0.56 to 0.62, and the pile-up tables' channel filled to 63.5% (run 8). The revision is now placed without the inflation, at 0.57: every region 58.0% or less (run 17, released in release 1.2).
      - synthesis of ``ranger_dual`` (cells and area of the search unit); floorplan check at global placement of ``ranger_dual`` (utilization and density per region)
    * - D3
      - With ``ENABLE`` = 0 the revisions are said to differ in ``INFO`` and address 0x0007 only. During a pixel, an access to 0x0007 is ignored in ``ranger``, where the address is unnamed, and refused in ``ranger_dual``, where ``DUAL`` is marked stopped, so ``STATUS.REFUSED`` becomes 1 in one revision and stays 0 in the other. The map's access column gives "RW, stopped" for both.
