@@ -109,7 +109,7 @@ Views and pin files
    u_search registers       2162    2.603    2.792    2.955
    all registers            4332    2.603    2.835    3.042
 
-Sign-off's clock skew is 0.415 ns (run 14's layout: 0.492 ns) and its port skew 0.190 ns (0.256 ns). Banks 0 and 1 are still the latest, now 0.09 to 0.27 ns after banks 2 to 7, and the search unit's gated branch spreads 0.35 ns (0.45 ns). As before, the macros are clocked after the registers on average (3.007 against 2.835 ns mean).
+Sign-off's clock skew is 0.415 ns (run 14's layout: 0.492 ns) and its port skew 0.190 ns (0.256 ns). Banks 0 and 1 are still the latest, now 0.09 to 0.27 ns after banks 2 to 7, and the search unit's gated branch spreads 0.35 ns (0.45 ns). As before, the macros are clocked after the registers on average (3.007 against 2.835 ns mean). The capture clock paths of one register in bank 0 and one in bank 2 (``report_checks -format full_clock_expanded`` at the slow corner, in a throwaway OpenROAD session over ``final.odb`` and ``final_slow.spef``, not committed) show a chain of ``sg13g2_buf_16`` balancing buffers under each half of the root: ten in the west half ahead of bank 0 (``delaybuf_74`` to ``delaybuf_83``, the last two 0.16 and 0.17 ns each), nine in the east half ahead of bank 2 (``delaybuf_84`` to ``delaybuf_92``). The leaf buffer ahead of bank 0's clock gate switches 0.23 ns after that ahead of bank 2's (1.964 against 1.732 ns from the clock edge, with 0.244 ns of port latency), and bank 0's gated tree, with one level fewer, takes back 0.06 ns of it. Why the tree builder's balance ends so far apart on the extracted wires was not traced.
 
 ``runs/layout_dual.png`` is drawn again from run 17's ``final.def`` by ``scripts/layout_picture.py``.
 

@@ -112,7 +112,7 @@ Known weaknesses that no check fails on:
 - The bench runs only at `TAPS` = 10 and at the nominal clock periods.
 - The scan flush runs without delays, so it shows the chains' order and length but not their timing.
 - The hand-off timing models hold no derates, and the SDC views serve the block's own timing.
-- `ranger_dual`'s clock skew is 0.415 ns (port skew 0.190 ns) against the base's 0.340 ns; sign-off's clock checks pass it. In run 17's layout banks 0 and 1 are clocked 0.09 to 0.27 ns after banks 2 to 7 at the slow corner (`scripts/clock_arrivals.tcl`: 3.00 to 3.04 ns against 2.76 to 2.93 ns), and the search unit's larger gated branch spreads 0.35 ns. In release 1.1's layout the figures were 0.492 ns and 0.256 ns, with a chain of balancing buffers in the west half of the tree ahead of banks 0 and 1 (`runs/014-clock-pin-clearance.rst`); why the tree builder balances the west half so was not traced in either.
+- `ranger_dual`'s clock skew is 0.415 ns (port skew 0.190 ns) against the base's 0.340 ns; sign-off's clock checks pass it. In run 17's layout banks 0 and 1 are clocked 0.09 to 0.27 ns after banks 2 to 7 at the slow corner (`scripts/clock_arrivals.tcl`: 3.00 to 3.04 ns against 2.76 to 2.93 ns), and the search unit's larger gated branch spreads 0.35 ns. In release 1.1's layout the figures were 0.492 ns and 0.256 ns, with a chain of balancing buffers in the west half of the tree ahead of banks 0 and 1 (`runs/014-clock-pin-clearance.rst`); in run 17's layout both halves of the root carry a chain of balancing buffers (ten west, nine east), and bank 0's clock gate is reached 0.23 ns after bank 2's (`runs/018-release-1.2.rst`); why the tree builder's balance ends so far apart on the extracted wires was not traced.
 - The placement stage's 2 um exclusion around the clock pins does not bind the mirrored pass-through outputs, so a fresh placement puts `pt_out[62]` and `pt_out[15]` beside `clk_reg` again; the clock-pin clearance stage moves `clk_reg` only after routing, with one net routed again. Fixing the placement itself would change the base's placement and every later stage of both revisions.
 - The trim stage repairs setup only, by single size steps on the worst path; a hold miss after the clock-pin stage would stop no stage and show only in the final report and sign-off.
 - `ECO_RESUME` relies on each ECO round giving the same database at a fixed thread count, as the base's rebuild showed for every stage; the resumed round 1 of run 12 gave the same extracted figures as run 10's, which is all that was compared.
