@@ -41,7 +41,7 @@ The base's layout is run 14's: run 7's database (flow of commit e8617f7 on the f
 
 `signoff run --release` on release 1.2's layouts, with the flow and sign-off configuration of commit 993671b, gave SIGNOFF PASS on `ranger` (30 checks passed, lock and record among them) and on `ranger_dual` (31 passed, lock, frozen and record among them), in run 18. The command leaves the kit's extra DRC rules out at over 10,000 cells (its note).
 
-**Release 1.2** is declared on these results, from commit 993671b's flow and configuration: both revisions signed off from one floorplan with identical pin placement, every own check passing on both, and both rebuilt by one `make signoff` in one clone. It replaces release 1.1 (commit 38b30fb, run 14), whose `ranger_dual` was placed with the placer's pin-density inflation and filled the pile-up tables' channel to 63.5% against the floorplan plan's 60%. The base's layout, both pin files and the base's views are release 1.1's; `ranger_dual`'s layout and views are new. Release 1.1 replaced release 1.0 (commit 8e1b988, runs 9 and 12), whose `clk_reg` pin stood one and two Metal2 tracks from `pt_out[62]` and `pt_out[15]`. Release 1.2 carries the open items below. The commits after it change no layout: the ECO stage's stamp (run 19 ran the stage again, and every database came out the same) and the scan flush's assertion on the SCE pins of the flops whose D pins have no hold check in shift mode, which passes on both released final netlists (1,471 and 1,702 shift edges).
+**Release 1.2** is declared on these results, from commit 993671b's flow and configuration: both revisions signed off from one floorplan with identical pin placement, every own check passing on both, and both passing one `make signoff` in one clone (run 18). It replaces release 1.1 (commit 38b30fb, run 14), whose `ranger_dual` was placed with the placer's pin-density inflation and filled the pile-up tables' channel to 63.5% against the floorplan plan's 60%. The base's layout, both pin files and the base's views are release 1.1's; `ranger_dual`'s layout and views are new. Release 1.1 replaced release 1.0 (commit 8e1b988, runs 9 and 12), whose `clk_reg` pin stood one and two Metal2 tracks from `pt_out[62]` and `pt_out[15]`. Release 1.2 carries the open items below. The commits after it change no layout: the ECO stage's stamp (run 19 ran the stage again, and every database came out the same) and the scan flush's assertion on the SCE pins of the flops whose D pins have no hold check in shift mode, which passes on both released final netlists (1,471 and 1,702 shift edges).
 
 ## Using it
 
