@@ -102,7 +102,18 @@ proc port_net {name} {
   return $net
 }
 
-set enable [port_net scan_en]
+# SCAN ENABLE
+# The flops' enable is scan_en gated by test_mode, so that scan_en has no
+# effect in normal operation.
+set enable_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_enable_gate]
+set enable [odb::dbNet_create $block scan_enable]
+[$enable_gate findITerm A] connect [port_net scan_en]
+[$enable_gate findITerm B] connect [port_net test_mode]
+[$enable_gate findITerm X] connect $enable
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+$enable_gate setLocation [[$block getCoreArea] xMin] [$pin_box yMin]
+$enable_gate setPlacementStatus PLACED
+
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set report [open $out/scan_chains.rpt w]

@@ -131,3 +131,32 @@ if ! grep -q "^scan_flush: SCE of u_config.access_write_reg not high at" "$out/i
   exit 1
 fi
 echo "SCAN FLUSH FAULT PASS SCE low on u_config.access_write_reg found"
+
+# NORMAL OPERATION
+# A copy whose scan enable gate takes scan_en on both inputs lets scan_en
+# through with test_mode at 0: the flush must fail and name a flop whose
+# enable rose.
+python3 - "$netlist" "$out/enable_free.v" <<'EOF' || { echo "SCAN FLUSH FAULT FAIL cannot free the scan enable in $netlist"; exit 1; }
+import re
+import sys
+
+netlist, copy = sys.argv[1:]
+text = open(netlist).read()
+match = re.search(r"(sg13g2_and2_\d+\s+scan_enable_gate\s+\(\.A\(([^()]*)\),\s*\.B\()([^()]*)(\))", text)
+if not match:
+    sys.exit("no scan_enable_gate with pins A and B")
+text = text[:match.start(3)] + match.group(2) + text[match.end(3):]
+open(copy, "w").write(text)
+EOF
+status=0
+SCAN_FLUSH_DIR=$out/normal bash "$root/scripts/scan_flush.sh" "$out/enable_free.v" "$report" > "$out/normal.log" 2>&1 || status=$?
+grep -E 'test_mode 0|SCAN FLUSH' "$out/normal.log" || true
+if [ $status -eq 0 ]; then
+  echo "SCAN FLUSH FAULT FAIL the flush passed with scan_en free of test_mode"
+  exit 1
+fi
+if ! grep -q "^scan_flush: .* has its scan enable at 1 with test_mode 0" "$out/normal.log"; then
+  echo "SCAN FLUSH FAULT FAIL the flush did not name a flop whose scan enable rose"
+  exit 1
+fi
+echo "SCAN FLUSH FAULT PASS scan_en free of test_mode found"

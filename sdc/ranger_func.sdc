@@ -21,8 +21,7 @@ set_timing_derate -late -net_delay 1.05
 # The flow leaves both controls free, so that repair buffers the scan enable and fixes hold
 # on the shift paths as well.
 if {![info exists ::test_controls_free] || !$::test_controls_free} {
-  set_case_analysis 0 [get_ports test_mode] ;# gates follow their enables, synchronizers drive the resets
-  set_case_analysis 0 [get_ports scan_en]   ;# scan flops take D
+  set_case_analysis 0 [get_ports test_mode] ;# gates follow their enables, synchronizers drive the resets, scan flops take D
 } else {
   # The enable changes only in shift mode, where the clocks run at 20 MHz, so its tree is
   # held to a shift cycle less the port budget and not to a core cycle.
@@ -116,6 +115,6 @@ set_false_path -hold -from $read_words -to $read_captures ;# no hold check on an
 set lockups [get_cells scan_lockup_*]
 # The lockup latches join the scan segments of clk_core, clk_bus and clk_reg in the last
 # chain. The scan flops' SCD checks have no condition on SCE, so the hops out of the
-# latches are timed as crossings although scan_en holds them idle. They keep a bound.
+# latches are timed as crossings although the scan enable holds them idle. They keep a bound.
 set_max_delay 8.0 -ignore_clock_latency -from $lockups
 set_false_path -hold -from $lockups ;# no hold check on a path that is idle here

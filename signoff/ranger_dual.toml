@@ -46,10 +46,10 @@ name = "shift"
 sdc = ["sdc/ranger_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by placement after synthesis; test_mode is 0 in every functional use and scan is tested by its own shift simulation"
+reason = "scan chains are stitched by placement after synthesis; test_mode is 0 in every functional use, and gates the scan enable, and scan is tested by its own shift simulation"
 
 [[allow]]
 what = "latch"

@@ -44,6 +44,9 @@ end
 
 // DEVICE
 reg clock = 1'b0;
+reg reset_n = 1'b1;
+reg test_mode = 1'b1;
+reg scan_en = 1'b1;
 reg [CHAINS-1:0] scan_in = 0;
 wire [CHAINS-1:0] scan_out;
 
@@ -51,11 +54,11 @@ ranger dut (
   .clk_core   (clock),
   .clk_bus    (clock),
   .clk_reg    (clock),
-  .rst_core_n (1'b1),
-  .rst_bus_n  (1'b1),
-  .rst_reg_n  (1'b1),
-  .test_mode  (1'b1),
-  .scan_en    (1'b1),
+  .rst_core_n (reset_n),
+  .rst_bus_n  (reset_n),
+  .rst_reg_n  (reset_n),
+  .test_mode  (test_mode),
+  .scan_en    (scan_en),
   .scan_in    (scan_in),
   .scan_out   (scan_out),
   .ev0_valid  (1'b0),
@@ -105,8 +108,64 @@ initial begin
     clock = 1'b1;
     #(PERIOD / 2) clock = 1'b0;
   end
+  normal_operation;
   check;
 end
+
+// NORMAL OPERATION
+// With test_mode at 0, scan_en must have no effect. After a reset of all
+// three domains, scan_en rises for one edge in every five, and the wrappers
+// below check at every edge that each scan flop's enable stays low and that
+// it loads its D input.
+localparam int NORMAL_EDGES = 40;
+
+bit normal = 0;
+int normal_checks = 0;       // flop edges checked
+int enabled_checks = 0;      // of those, with scan_en high
+int differing_checks = 0;    // of those, with D unlike SCD
+int select_high = 0;         // flop edges with the flop's enable not low
+int not_loaded = 0;          // flop edges after which Q is not the D before them
+
+task automatic cycle;
+  #(PERIOD / 2) clock = 1'b1;
+  #(PERIOD / 2) clock = 1'b0;
+endtask
+
+task automatic normal_operation;
+  test_mode = 1'b0;
+  scan_en = 1'b0;
+  #(PERIOD / 4) reset_n = 1'b0;
+  repeat (4) cycle;
+  #(PERIOD / 4) reset_n = 1'b1;
+  repeat (8) cycle;
+  normal = 1;
+  for (int edge_count = 0; edge_count < NORMAL_EDGES; edge_count++) begin
+    #(PERIOD / 4);
+    scan_en = edge_count % 5 == 2;
+    scan_in = $random(seed);
+    #(PERIOD / 4) clock = 1'b1;
+    #(PERIOD / 2) clock = 1'b0;
+  end
+  #(PERIOD / 4);
+  normal = 0;
+  scan_en = 1'b0;
+endtask
+
+task automatic normal_edge(string name, logic select, logic differs, bit loaded);
+  normal_checks++;
+  if (scan_en === 1'b1) begin
+    enabled_checks++;
+    if (differs) differing_checks++;
+  end
+  if (select !== 1'b0) begin
+    if (select_high < 4) $display("scan_flush: %s has its scan enable at %b with test_mode 0", name, select);
+    select_high++;
+  end
+  if (!loaded) begin
+    if (not_loaded < 4) $display("scan_flush: %s did not load its D input with test_mode 0", name);
+    not_loaded++;
+  end
+endtask
 
 // CHECK
 // Before edge n the last flop of a chain of L holds the bit sent before edge n - L.
@@ -192,9 +251,15 @@ task automatic check;
       idle_edges, IDLE_FLOPS);
   end
 
-  if (failed != 0 || wrong != 0) begin
-    $display("SCAN FLUSH FAIL %0d of %0d chains, %0d of %0d flops with D not idle", failed, CHAINS, wrong,
-      IDLE_FLOPS);
+  $display("scan_flush: test_mode 0, %0d flop edges, %0d with scan_en high, %0d of those with D unlike SCD",
+    normal_checks, enabled_checks, differing_checks);
+  $display("scan_flush: test_mode 0, %0d flop edges with the scan enable not low, %0d without D loaded",
+    select_high, not_loaded);
+  if (enabled_checks == 0) $display("scan_flush: test_mode 0, no flop edge was checked with scan_en high");
+
+  if (failed != 0 || wrong != 0 || select_high != 0 || not_loaded != 0 || enabled_checks == 0) begin
+    $display("SCAN FLUSH FAIL %0d of %0d chains, %0d of %0d flops with D not idle, %0d flop edges selecting SCD and %0d not loading D with test_mode 0",
+      failed, CHAINS, wrong, IDLE_FLOPS, select_high, not_loaded);
     $fatal(1);
   end
   $display("SCAN FLUSH PASS %0d chains, %0d shift cycles, seed %0d", CHAINS, cycles, first_seed);
@@ -207,16 +272,31 @@ endmodule
 // The kit's models switch in zero time, so Icarus would let a flop behind more
 // clock buffers or a clock gate take its neighbour's new value in the same
 // edge. The script renames every scan flop in its copy of the netlist to one
-// of these wrappers, which keep the kit cell and delay its outputs.
+// of these wrappers, which keep the kit cell and delay its outputs. In normal
+// operation each wrapper also reports its edges to the bench.
+`define NORMAL_EDGE(FREE) \
+  logic sampled_d; \
+  logic sampled_select; \
+  logic sampled_differs; \
+  always @(posedge CLK) if (scan_flush_tb.normal) begin \
+    sampled_d = D; \
+    sampled_select = SCE; \
+    sampled_differs = D !== SCD; \
+    #(0.1); \
+    scan_flush_tb.normal_edge($sformatf("%m"), sampled_select, sampled_differs, !(FREE) || state === sampled_d); \
+  end
+
 module delayed_sg13g2_sdfrbpq_1 (output Q, input CLK, input D, input RESET_B, input SCD, input SCE);
   wire state;
   sg13g2_sdfrbpq_1 u_cell (.Q(state), .CLK(CLK), .D(D), .RESET_B(RESET_B), .SCD(SCD), .SCE(SCE));
+  `NORMAL_EDGE(RESET_B === 1'b1)
   assign #1 Q = state;
 endmodule
 
 module delayed_sg13g2_sdfrbpq_2 (output Q, input CLK, input D, input RESET_B, input SCD, input SCE);
   wire state;
   sg13g2_sdfrbpq_2 u_cell (.Q(state), .CLK(CLK), .D(D), .RESET_B(RESET_B), .SCD(SCD), .SCE(SCE));
+  `NORMAL_EDGE(RESET_B === 1'b1)
   assign #1 Q = state;
 endmodule
 
@@ -226,6 +306,7 @@ module delayed_sg13g2_sdfrbp_1 (output Q, output Q_N, input CLK, input D, input 
   wire state_n;
   sg13g2_sdfrbp_1 u_cell (.Q(state), .Q_N(state_n), .CLK(CLK), .D(D), .RESET_B(RESET_B), .SCD(SCD),
     .SCE(SCE));
+  `NORMAL_EDGE(RESET_B === 1'b1)
   assign #1 Q = state;
   assign #1 Q_N = state_n;
 endmodule
@@ -236,6 +317,7 @@ module delayed_sg13g2_sdfrbp_2 (output Q, output Q_N, input CLK, input D, input 
   wire state_n;
   sg13g2_sdfrbp_2 u_cell (.Q(state), .Q_N(state_n), .CLK(CLK), .D(D), .RESET_B(RESET_B), .SCD(SCD),
     .SCE(SCE));
+  `NORMAL_EDGE(RESET_B === 1'b1)
   assign #1 Q = state;
   assign #1 Q_N = state_n;
 endmodule
@@ -246,6 +328,7 @@ module delayed_sg13g2_sdfbbp_1 (output Q, output Q_N, input CLK, input D, input 
   wire state_n;
   sg13g2_sdfbbp_1 u_cell (.Q(state), .Q_N(state_n), .CLK(CLK), .D(D), .RESET_B(RESET_B), .SET_B(SET_B),
     .SCD(SCD), .SCE(SCE));
+  `NORMAL_EDGE(RESET_B === 1'b1 && SET_B === 1'b1)
   assign #1 Q = state;
   assign #1 Q_N = state_n;
 endmodule
