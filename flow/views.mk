@@ -54,13 +54,35 @@ $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_SPEFS) &: $(VIEW_DB_STAMP) flow/views.tcl
 
 # CONSTRAINTS
 # Each mode's constraints as the timer reads them on the final layout.
-$(VIEW_BASE)_func.sdc: $(VIEW_FUNC_SDC) $(VIEW_STAMP) flow/view_sdc.tcl
+$(VIEW_BASE)_func.sdc: $(VIEW_FUNC_SDC) $(VIEW_DB_STAMP) flow/view_sdc.tcl
 	@mkdir -p $(@D)
 	VIEW_BUILD=$(VIEW_BUILD) VIEW_MODE_SDC=$< VIEW_SDC=$@ $(OPENROAD) flow/view_sdc.tcl > $(VIEW_OUT)/logs/sdc_func.log 2>&1 || { tail -20 $(VIEW_OUT)/logs/sdc_func.log; exit 1; }
 
-$(VIEW_BASE)_shift.sdc: $(VIEW_SHIFT_SDC) $(VIEW_STAMP) flow/view_sdc.tcl
+$(VIEW_BASE)_shift.sdc: $(VIEW_SHIFT_SDC) $(VIEW_DB_STAMP) flow/view_sdc.tcl
 	@mkdir -p $(@D)
 	VIEW_BUILD=$(VIEW_BUILD) VIEW_MODE_SDC=$< VIEW_SDC=$@ $(OPENROAD) flow/view_sdc.tcl > $(VIEW_OUT)/logs/sdc_shift.log 2>&1 || { tail -20 $(VIEW_OUT)/logs/sdc_shift.log; exit 1; }
+
+# Both constraint views follow the final database. In a views folder whose
+# views are newer than their sources, a dry run must still list both, since
+# the database stamp is remade first. It must not on a copy of this file whose
+# constraint rules leave the stamp out.
+VIEW_STAMP_CHECK := build/flow/fault/view_stamp
+.PHONY: views-stamp-check
+views-stamp-check:
+	rm -rf $(VIEW_STAMP_CHECK)
+	@mkdir -p $(VIEW_STAMP_CHECK)/views/logs
+	sed 's|^include flow/views.mk|include $(VIEW_STAMP_CHECK)/views.mk|' Makefile > $(VIEW_STAMP_CHECK)/Makefile
+	sed '/^$$(VIEW_BASE)_\(func\|shift\).sdc:/s| $$(VIEW_DB_STAMP)||' flow/views.mk > $(VIEW_STAMP_CHECK)/views.mk
+	! cmp -s flow/views.mk $(VIEW_STAMP_CHECK)/views.mk
+	touch -d '1 hour ago' $(VIEW_STAMP_CHECK)/views/logs/database.stamp
+	touch $(VIEW_STAMP_CHECK)/views/ranger_func.sdc $(VIEW_STAMP_CHECK)/views/ranger_shift.sdc
+	$(MAKE) -n --no-print-directory VIEW_OUT=$(VIEW_STAMP_CHECK)/views $(VIEW_STAMP_CHECK)/views/ranger_func.sdc \
+	  $(VIEW_STAMP_CHECK)/views/ranger_shift.sdc > $(VIEW_STAMP_CHECK)/dry_run.log
+	grep -c 'VIEW_SDC=$(VIEW_STAMP_CHECK)/views/ranger_\(func\|shift\).sdc' $(VIEW_STAMP_CHECK)/dry_run.log | grep -qx 2
+	$(MAKE) -n --no-print-directory -f $(VIEW_STAMP_CHECK)/Makefile VIEW_OUT=$(VIEW_STAMP_CHECK)/views \
+	  $(VIEW_STAMP_CHECK)/views/ranger_func.sdc $(VIEW_STAMP_CHECK)/views/ranger_shift.sdc > $(VIEW_STAMP_CHECK)/dry_run_fault.log
+	! grep 'VIEW_SDC=' $(VIEW_STAMP_CHECK)/dry_run_fault.log
+	@echo "views-stamp-check: both constraint views follow the database stamp, and the copy without it fails"
 
 # The timing models are written from the functional constraints without
 # their driving cells and loads. The model writer would add the driver's delay
