@@ -137,7 +137,8 @@ $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco
 	ECO_RESUME=$(ECO_RESUME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
 
 # A router stop at its connectivity check (DRT-0206) on nets that the stage
-# did not touch runs the stage once more with those nets routed again.
+# did not touch runs the stage once more with those nets routed again, in
+# the clock-pin and trim stages.
 $(BUILD_DIR)/clockfix.odb: $(STAMP_DIR)/clockfix
 	$(OPENROAD) flow/clockfix.tcl 2>&1 | tee $(BUILD_DIR)/clockfix.log || { \
 	  nets=$$(sed -n 's/.*checkConnectivity break, net \(.*\)$$/\1/p' $(BUILD_DIR)/clockfix.log | sort -u | tr '\n' ' '); \
@@ -146,7 +147,11 @@ $(BUILD_DIR)/clockfix.odb: $(STAMP_DIR)/clockfix
 	  CLOCKFIX_REROUTE="$$nets" $(OPENROAD) flow/clockfix.tcl 2>&1 | tee $(BUILD_DIR)/clockfix_retry.log; }
 
 $(BUILD_DIR)/trim.odb: $(STAMP_DIR)/trim
-	$(OPENROAD) flow/trim.tcl 2>&1 | tee $(BUILD_DIR)/trim.log
+	$(OPENROAD) flow/trim.tcl 2>&1 | tee $(BUILD_DIR)/trim.log || { \
+	  nets=$$(sed -n 's/.*checkConnectivity break, net \(.*\)$$/\1/p' $(BUILD_DIR)/trim.log | sort -u | tr '\n' ' '); \
+	  test -n "$$nets" || exit 1; \
+	  echo "trim: routing again $$nets"; \
+	  TRIM_REROUTE="$$nets" $(OPENROAD) flow/trim.tcl 2>&1 | tee $(BUILD_DIR)/trim_retry.log; }
 
 $(BUILD_DIR)/final.odb: $(STAMP_DIR)/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/final.log
@@ -180,6 +185,26 @@ check-floorplan:
 # The same checks on the routed database, where density is only reported.
 check-final:
 	CHECK_STAGE=final PLACED_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Every input pin of the three table macros is timed from the core reset's
+# synchronizer through the clears of the registers that drive it, at both
+# corners (scripts/reset_tables.tcl). On the placed design, in CI, the check
+# must pass, and fail with the clear arcs left untimed.
+RESET_TABLES_DB ?= $(BUILD_DIR)/final.odb
+RESET_TABLES_DIR ?= $(BUILD_DIR)/reset_tables
+.PHONY: reset-tables reset-tables-fault
+reset-tables:
+	@mkdir -p $(RESET_TABLES_DIR)
+	RESET_DB=$(RESET_TABLES_DB) RESET_WORK=$(RESET_TABLES_DIR) RESET_REPORT=$(RESET_TABLES_DIR)/reset_tables.rpt \
+	  $(OPENROAD) scripts/reset_tables.tcl 2>&1 | tee $(RESET_TABLES_DIR)/reset_tables.log
+
+reset-tables-fault:
+	$(MAKE) --no-print-directory reset-tables RESET_TABLES_DB=$(BUILD_DIR)/place.odb RESET_TABLES_DIR=$(FAULT_DIR)/reset_tables
+	@mkdir -p $(FAULT_DIR)/reset_untimed
+	! RESET_ARCS=0 RESET_DB=$(BUILD_DIR)/place.odb RESET_WORK=$(FAULT_DIR)/reset_untimed RESET_REPORT=$(FAULT_DIR)/reset_untimed/reset_tables.rpt \
+	  $(OPENROAD) scripts/reset_tables.tcl > $(FAULT_DIR)/reset_untimed/reset_tables.log 2>&1
+	cat $(FAULT_DIR)/reset_untimed/reset_tables.log | grep 'FAIL'
+	grep -q '^FAIL u_pileup.u_log.sram.u_macro/A_WEN has no timed max path from the core reset at slow' $(FAULT_DIR)/reset_untimed/reset_tables.rpt
 
 # The check must fail on a copy of the placed design with one bank turned.
 FAULT_DIR := build/flow/fault
@@ -243,7 +268,9 @@ tm2-spacing-fault:
 # The stage stamps' file lists, the bench with its mutants on the RTL, the flow through global placement,
 # the floorplan and scan checks, the floorplan's pin file check on its faults,
 # the constraints on the placed design, the
-# four-state reset check, the TopMetal2 and clock pin checks on their own
+# four-state reset check, the scan flush with test_mode low as well, the core
+# reset's timing into the tables with and without the clear arcs, the
+# constraint views' dependence on the database, the TopMetal2 and clock pin checks on their own
 # cases, the clock pins of the committed pin placement, and the dual-return
 # revision's bench on its patched copy.
 ci:
@@ -257,6 +284,8 @@ ci:
 	$(MAKE) four-state
 	$(MAKE) place-netlist
 	SCAN_FLUSH_DIR=build/scan_flush/place bash scripts/scan_flush.sh $(BUILD_DIR)/place.v $(BUILD_DIR)/scan_chains.rpt
+	$(MAKE) reset-tables-fault
+	$(MAKE) views-stamp-check
 	$(MAKE) tm2-spacing-fault
 	$(MAKE) pin-clearance-fault
 	$(MAKE) clock-check-fault
@@ -318,6 +347,7 @@ signoff:
 signoff-base:
 	$(MAKE) gds
 	$(MAKE) check-final
+	$(MAKE) reset-tables
 	$(MAKE) scan-flush
 	$(MAKE) four-state
 	$(MAKE) tm2-spacing

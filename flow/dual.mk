@@ -97,6 +97,7 @@ dual-check-floorplan-fault:
 dual-signoff:
 	$(MAKE) dual-gds
 	$(MAKE) dual-check-final
+	$(DUAL_MAKE) reset-tables
 	SCAN_FLUSH_DIR=$(abspath build/scan_flush/dual) $(DUAL_MAKE) scan-flush
 	RTL_DIR=$(DUAL_SRC)/rtl $(MAKE) four-state
 	$(DUAL_MAKE) tm2-spacing

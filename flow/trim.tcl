@@ -190,6 +190,20 @@ if {[timing_met]} {
       }
     }
   }
+  # A stop at the router's connectivity check (DRT-0206) on a net that the
+  # edit did not touch runs the stage again with that net in TRIM_REROUTE.
+  if {[info exists ::env(TRIM_REROUTE)]} {
+    foreach name $::env(TRIM_REROUTE) {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "TRIM_REROUTE: no net $name"
+      }
+      dict set touched [$net getName] $net
+    }
+  }
   puts "trim: nets rerouted [take_up_nets [dict values $touched]]"
   global_route -end_incremental
   detailed_route -output_drc $out/trim_drc.rpt -droute_end_iter 16 -verbose 1
