@@ -190,22 +190,22 @@ A word moves on a lane in each cycle in which ``evN_valid`` and ``evN_ready`` ar
 
 Each lane is an ordered stream of the photons of one pixel followed by that pixel's close. The rules are:
 
-- A lane's ready falls after it has taken a close, and stays low until the block reopens the lanes. Words offered meanwhile wait.
+- A lane's ready falls after it has taken a close, and stays low until the block reopens both lanes, in the same cycle. Words offered meanwhile wait.
 - The pixel closes when both lanes have delivered their close. Every photon taken on a lane before its close belongs to that pixel, whatever the timing of the other lane.
 - When the two close numbers are equal, the pixel is processed and gives one result beat with that number.
-- When they differ, the pixel is discarded and ``DISCARDS`` counts up. The histograms are cleared. Then the lane whose number is older opens alone and discards its words up to and including its first close whose number ``n`` is not older than the other lane's number ``k``, that is, (``k`` − ``n``) mod 4,096 is 0 or at least 2,048. Lane 0 is the older one when (``n1`` − ``n0``) mod 4,096 lies in 1 to 2,047, and lane 1 otherwise. Both lanes then reopen together. When ``RUN`` is 0 at the end of the clear, or falls during the drop, the block stops instead: the dropping lane takes no more words, its closes already taken are consumed, and the next pixel after a restart is compared again. This realigns two streams that a reset or a lost word has put out of step, at the cost of one or two pixels.
+- When they differ, the pixel is discarded and ``DISCARDS`` counts up. The histograms are cleared. Then the lane whose number is older opens alone and discards its words up to and including its first close whose number ``n`` is not older than the other lane's number ``k``, that is, (``k`` − ``n``) mod 4,096 is 0 or at least 2,048. Lane 0 is the older one when (``n1`` − ``n0``) mod 4,096 lies in 1 to 2,047, and lane 1 otherwise. During a drop, the dropping lane's ready also falls after each close that it takes, and rises again once that close has been dropped. Both lanes then reopen together. When ``RUN`` is 0 at the end of the clear, or falls during the drop, the block stops instead: the dropping lane takes no more words, its closes already taken are consumed, and the next pixel after a restart is compared again. This realigns two streams that a reset or a lost word has put out of step, at the cost of one or two pixels after a core reset or one lost close, and of as many pixels as the numbers differ when one lane's numbering jumps.
 - Two photons with the same band and bin, in one cycle on both lanes or back to back, are each counted once. A count saturates at 65,535.
 - A lane whose queue has room for one word only, while the other lane offers a word of the same band, gets it if it lost the previous such contest at that queue (lane 0 wins the first). A lane's word therefore waits at most one cycle at the crossbar while the block is open.
 - A pixel may have no photons.
 
 Lanes are open only while ``CONTROL.RUN`` is 1 and no pixel is in processing. Clearing ``RUN`` takes effect between pixels: the lanes stay open until both closes of the current pixel have been taken, and the block stops after that pixel's result.
 
-Throughput is two words a cycle when the lanes carry different bands. A same-band burst on both lanes is taken at two words a cycle for three cycles, then one word a cycle in total, the lanes taking turns.
+Throughput is two words a cycle when the lanes carry different bands. A same-band burst on both lanes that finds the band's queue and both skid buffers empty is taken at two words a cycle for five cycles, then one word a cycle in total, the lanes taking turns.
 
 Result port
 -----------
 
-A beat moves when ``res_valid`` and ``res_ready`` are both high. ``res_valid`` and ``res_data`` hold until the beat is taken. The block buffers two results, so two pixels can finish while ``res_ready`` is low before processing stalls. With ``res_ready`` held high, a pixel's result is offered within 5,400 ``clk_core`` cycles after its later close is taken at the lane port. Section "Dual return" gives what differs when ``ranger_dual`` sends two beats for each pixel.
+A beat moves when ``res_valid`` and ``res_ready`` are both high. ``res_valid`` and ``res_data`` hold until the beat is taken. After a beat is taken, ``res_valid`` is low for at least one cycle before the next beat. The block buffers two results, so two pixels can finish while ``res_ready`` is low before processing stalls. With ``res_ready`` held high, a pixel's result is offered within 5,400 ``clk_core`` cycles after its later close is taken at the lane port. Section "Dual return" gives what differs when ``ranger_dual`` sends two beats for each pixel.
 
 .. list-table:: Result beat
    :header-rows: 1
@@ -235,7 +235,7 @@ A beat moves when ``res_valid`` and ``res_ready`` are both high. ``res_valid`` a
 Register port
 -------------
 
-A transfer is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all four until it sees ``reg_ack`` high. It then lowers ``reg_req``. The block lowers ``reg_ack`` when it is ready for the next transfer, and the host raises ``reg_req`` again only after it has seen ``reg_ack`` low. After a read, ``reg_rdata`` holds the value while ``reg_ack`` is high. After a write it reads 0. A transfer takes about ten ``clk_reg`` cycles, since the request and the acknowledge each pass a two-flop synchronizer.
+A transfer is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all four until it sees ``reg_ack`` high. It then lowers ``reg_req``. The block lowers ``reg_ack`` when it is ready for the next transfer, and the host raises ``reg_req`` again only after it has seen ``reg_ack`` low. After a read, ``reg_rdata`` holds the value while ``reg_ack`` is high. After a write it reads 0. A transfer takes about ten ``clk_reg`` cycles, since the request and the acknowledge each pass a two-flop synchronizer. While the core is out of reset, and has been for 3 ``clk_reg`` cycles when ``reg_req`` rises, ``reg_ack`` rises after at most the fifth rising edge of ``clk_reg`` that follows the rise of ``reg_req``, and falls after at most the fourth that follows its fall.
 
 Registers are 16 bits wide. Bits that the table does not name read 0, and writes to them are ignored. Addresses that the map does not name read 0 and ignore writes.
 
@@ -308,7 +308,7 @@ Registers are 16 bits wide. Bits that the table does not name read 0, and writes
      - undefined
      - tap ``t`` of phase ``p`` at 0x1400 + 16\ ``p`` + ``t``, two's complement in [7:0]; [15:8] is stored and not used
 
-``STATUS.STOPPED`` is 1 while ``RUN`` is 0 and no pixel is in progress, so it reads 1 from reset on. A pixel is in progress from the moment the lanes open until the clear after its result. ``STATUS.CLEARING`` is 1 while the histograms are being cleared. After a core reset it rises one cycle after the core leaves reset, when the clear starts, so ``STATUS`` is 0x0001 only in that first cycle. No read can reach the core so early, and a read soon after a core reset returns 0x0005. ``STATUS.REFUSED`` is set by a refused access and cleared by writing 1 to bit 1 of ``STATUS``. Other bits of a ``STATUS`` write are ignored.
+``STATUS.STOPPED`` is 1 while ``RUN`` is 0 and no pixel is in progress, so it reads 1 from reset on. A pixel is in progress from the moment the lanes open until the clear after its result. A discarded pixel is in progress until the clear after its closes ends. ``STATUS.CLEARING`` is 1 while the histograms are being cleared. After a core reset it rises one cycle after the core leaves reset, when the clear starts, so ``STATUS`` is 0x0001 only in that first cycle. No read can reach the core so early, and a read soon after a core reset returns 0x0005. ``STATUS.REFUSED`` is set by a refused access and cleared by writing 1 to bit 1 of ``STATUS``. Other bits of a ``STATUS`` write are ignored.
 
 Where requests meet
 -------------------
@@ -336,14 +336,14 @@ Each clock domain has its own reset. A reset of one domain alone affects that do
      - All core registers take their reset values: ``RUN`` = 0, weights, ``SHOTS`` and ``SCALE`` 0, counters 0. The pixel in progress and any buffered result are lost, and ``res_valid`` and the readies are low. The tables keep their contents. The histograms are cleared after release, which ends at most 520 cycles after ``rst_core_n`` rises, and ``CLEARING`` is 1 meanwhile. The lanes open once the clear has ended and ``RUN`` has been written 1.
    * - ``rst_reg_n``
      - 240 ns (6 ``clk_reg`` cycles)
-     - The register port front end returns to idle and ``reg_ack`` is 0. A transfer in flight is either performed whole, with the address and data that the host presented, or not at all. Read it back to tell which.
+     - The register port front end returns to idle and ``reg_ack`` is 0. A transfer in flight is either performed whole, with the address and data that the host presented, or not at all. Read it back to tell which. A request still high when the reset ends starts a new transfer.
    * - ``rst_bus_n``
      - 25 ns (4 ``clk_bus`` cycles)
      - Both pass-through stages are cleared. ``pt_out`` is 0 during the reset and after the first three rising edges of ``clk_bus`` that follow the release (two in the synchronizer, one in the first stage), then follows ``pt_in`` two cycles late.
 
-The core reset is taken into ``clk_core`` by a synchronizer on both edges, so the core enters reset two cycles after ``rst_core_n`` falls and leaves it two cycles after ``rst_core_n`` rises. No register that drives a memory pin changes between clock edges, so a reset never damages a table word. The other two resets act at once and are released through a synchronizer.
+The core reset is taken into ``clk_core`` by a synchronizer on both edges. The core enters reset right after the second rising edge of ``clk_core`` that follows the fall of ``rst_core_n``, so a word or a beat can still move at that edge, and the readies and ``res_valid`` are 0 from the third (one edge later when the fall meets the first synchronizer flop's setup window). It leaves reset two cycles after ``rst_core_n`` rises. No register that drives a memory pin changes between clock edges, so a reset never damages a table word. The other two resets act at once and are released through a synchronizer.
 
-A register transfer in flight when ``rst_core_n`` is asserted is completed after the core leaves reset: the access is then performed on the reset values, and a read returns the value after reset. The host sees exactly one acknowledge. A write that was acknowledged before the core entered reset is cleared by the reset like any other register value, and is not repeated. The core's minimum length covers the register port noticing the reset (two ``clk_reg`` cycles of synchronizer) and withdrawing its request before the core restarts.
+A core reset that meets a transfer leaves the host exactly one acknowledge. When ``reg_ack`` rises before ``rst_core_n`` rises, the access was performed before the reset: a read returns the value before it, a written register is cleared by it and a table keeps the word. Otherwise the access is performed after the core leaves reset, on the reset values. A request raised while the core is in reset is acknowledged only after ``rst_core_n`` rises. The core's minimum length covers the register port noticing the reset (two ``clk_reg`` cycles of synchronizer) and withdrawing its request before the core restarts.
 
 No port takes a word while the logic behind it is in reset: the readies and ``res_valid`` are 0 from the core's entry into reset, ``reg_ack`` is 0 during a register port reset, and ``pt_out`` is 0 during a pass-through reset.
 
@@ -397,7 +397,7 @@ The rules at the result port are:
 
 - With ``ENABLE`` = 1 every pixel gives exactly two beats, the first and then the second, with no beat of another pixel between them. ``STRENGTH`` = 0 on the second beat means that the pixel has no second return. A second return that qualifies always has a ``STRENGTH`` of at least 1.
 - ``RETURN`` follows the whole-bin (phase-0) correlation of the specification's section "Search", not the range and not the refined value. The second return may have a smaller ``DEPTH`` than the first, and the second beat's ``STRENGTH`` can exceed the first's.
-- Each beat moves as described in section "Result port". While ``res_ready`` is low, the beat on the port stays there with ``res_valid`` high and ``res_data`` stable, and the second beat waits in the output buffer behind it. After a beat is taken, ``res_valid`` is low for at least one cycle before the next beat.
+- Each beat moves as described in section "Result port". While ``res_ready`` is low, the beat on the port stays there with ``res_valid`` high and ``res_data`` stable, and the second beat waits in the output buffer behind it.
 - The two entries of the output buffer hold the two beats of one pixel, so one pixel, not two, can finish while ``res_ready`` is low. The next pixel's first beat waits in the search unit until the first of those beats is taken.
 - With ``res_ready`` held high, both beats are offered within 5,400 ``clk_core`` cycles after the later close is taken at the lane port. The first comes as many cycles after the close as the single beat of ``ranger``. The lanes reopen only after the clear that follows the second beat.
 - ``PIXELS`` counts a pixel when its last beat, the second, enters the output buffer (section "Where requests meet"). A read between the two beats does not yet count it.

@@ -34,7 +34,7 @@ The clocks are asynchronous to each other. Nothing crosses between ``clk_bus`` a
 
 Minimum reset lengths are set by what each reset must clear:
 
-- ``rst_core_n``, 400 ns. The core enters reset 2 cycles after the pin falls. The register front end sees it through its synchronizer within 3 ``clk_reg`` cycles and withdraws a pending request one cycle later, and the core's request synchronizer clears 3 ``clk_core`` cycles after that: 2 × 8.3 + 4 × 40 + 3 × 8.3 = 202 ns. We double it, so that the core never restarts on a stale request.
+- ``rst_core_n``, 400 ns. The core enters reset after the second ``clk_core`` edge that follows the pin's fall, or the third when the fall meets the first flop's setup window, so about 2 cycles after it. The register front end sees it through its synchronizer within 3 ``clk_reg`` cycles and withdraws a pending request one cycle later, and the core's request synchronizer clears 3 ``clk_core`` cycles after that: 2 × 8.3 + 4 × 40 + 3 × 8.3 = 202 ns. We double it, so that the core never restarts on a stale request.
 - ``rst_reg_n``, 240 ns. A request that the core saw just before the reset is acknowledged at most 8 ``clk_core`` cycles (67 ns) later, and that acknowledge reaches the front end within 3 ``clk_reg`` cycles (120 ns). When the front end leaves reset its acknowledge synchronizer therefore shows the final state: 187 ns, rounded up to 6 cycles.
 - ``rst_bus_n``, 4 ``clk_bus`` cycles. It clears only the two stages and the synchronizer.
 
@@ -140,7 +140,7 @@ Band queues
 
 Each queue takes up to two words a cycle and gives one a cycle to its bank. Its room is 4 less its fill, plus one when a word leaves in the same cycle. With room for two or more, both lanes' words of that band enter, lane 0's first. With room for one, the lane that lost the previous contest at that queue wins, and lane 0 wins the first after reset.
 
-We sized the queue from a same-band burst on both lanes. The fill then goes 2, 3, 4, so three cycles pass at two words a cycle, and afterwards one word a cycle enters while one leaves. A deeper queue would only lengthen the drain at a close. Different bands on the two lanes never put more than one word a cycle into a queue, so the lanes then run at two words a cycle without a stall.
+We sized the queue from a same-band burst on both lanes. The fill then goes 2, 3, 4, so the queue takes two words a cycle for three cycles, and afterwards one word a cycle enters while one leaves. The lanes' skid buffers add two more such cycles at the port. A deeper queue would only lengthen the drain at a close. Different bands on the two lanes never put more than one word a cycle into a queue, so the lanes then run at two words a cycle without a stall.
 
 Pixel sequence
 --------------

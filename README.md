@@ -68,7 +68,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 
 `make signoff` builds both revisions from a clean checkout and runs the whole sign-off of each with the project's own checks. Once the base is placed, the base's part and `ranger_dual`'s layout run side by side at 8 threads each, with their logs in `build/logs/`, and `ranger_dual`'s checks follow, since they compare it with the final base:
 
-- `make gds`: synthesis, floorplan (with every pin where `flow/pins.txt` has it), power grid, placement with the spare clusters, tie and port buffering, the clock trees of `flow/clock_tree.tcl` (section "Clock trees" of the specification), global route with repair and antennas, detailed route, the ECO stage (repair on extracted parasitics, reroute and antennas, in up to three rounds), the clock-pin stage (a buffer for each register clock pin over 140 ps at typical, and a diode beside each gate within 10% of an antenna limit), the trim stage (where the extraction after the clock-pin stage misses timing, single size steps on the worst path and a reroute of the touched nets; otherwise nothing), fill, extraction and the GDS stream by `scripts/stream_gds.py`. The ECO and clock-pin stages also route afresh the nets that the router's markers name, up to twice; `ECO_RESUME=N` starts the ECO stage at round N+1 from its own round-N database
+- `make gds`: synthesis, floorplan (with every pin where `flow/pins.txt` has it), power grid, placement with the spare clusters, tie and port buffering, the clock trees of `flow/clock_tree.tcl` (section "Clock trees" of the specification), global route with repair and antennas, detailed route, the ECO stage (repair on extracted parasitics, reroute and antennas, in up to three rounds), the clock-pin stage (a buffer for each register clock pin over 140 ps at typical, and a diode beside each gate within 10% of an antenna limit), the trim stage (where the extraction after the clock-pin stage misses timing, single size steps on the worst setup path, a `sg13g2_buf_1` ahead of each endpoint pin with at most 5 ps of hold slack at the fast corner and at least 0.3 ns of setup slack at the slow corner, and a reroute of the touched nets; otherwise nothing), fill, extraction and the GDS stream by `scripts/stream_gds.py`. The ECO and clock-pin stages also route afresh the nets that the router's markers name, up to twice; `ECO_RESUME=N` starts the ECO stage at round N+1 from its own round-N database
 - `make check-final`, `make scan-flush`, `make four-state`, `make tm2-spacing` and `make proofs` (the formal proofs in `proofs/`, about 12 minutes)
 - `make pin-clearance`, two free tracks beside each clock pin on the final pin file; its failure fails the target after sign-off has run
 - `signoff run signoff/ranger.toml`, which reads the kit's own standard-cell Liberty at each corner (`[[corner]]`), the files the flow closes on
