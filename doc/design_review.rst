@@ -66,7 +66,7 @@ The plan was reviewed before design work by readers who had no part in it and we
      - An asynchronous core reset close to a clock edge clears the registers driving a table macro's enable and address at different moments inside its setup window, which can damage table words that are meant to survive the reset.
      - high
      - The core reset is synchronized on both edges, so every register that drives a memory pin changes only at a clock edge, with timed paths.
-     - recovery and removal timing of the core reset at sign-off, which is where the hazard shows; bench ``core_reset`` checks that results after a reset in mid-pixel still match the model
+     - the flow's check of the core reset into the tables (``make reset-tables``, in ``make signoff`` for both revisions): with the clear-to-output arcs timed, every input pin of the three table macros must have a setup and a hold path from the synchronizer's second stage at the slow and fast corners, with slack, and the check fails on the placed design with those arcs left untimed (CI); recovery and removal at sign-off time the release at each clear pin; bench ``core_reset`` checks that results after a reset in mid-pixel still match the model
    * - C3
      - A register-port reset alone clears the held address and data while the core may still be sampling them, so a wrong word is written. A core reset clears read data while its acknowledge is in flight, so the host reads 0.
      - medium

@@ -30,7 +30,7 @@ Clocks and resets
 
 The clocks are asynchronous to each other. Nothing crosses between ``clk_bus`` and the other two. The register port crosses to ``clk_core`` by a four-phase request and acknowledge, each through a two-flop synchronizer (``sync_2ff``). The address, write flag and write data are held in ``clk_reg`` registers without reset, and the core copies them in the cycle in which it first sees the request, so they are stable for as long as they are read. The read data is held in core registers without reset and taken into ``clk_reg`` when the acknowledge has passed its synchronizer. The core's reset state also crosses to ``clk_reg`` through a ``sync_2ff``.
 
-``rst_core_n`` is synchronized on both edges (two flops without reset), because the core drives memory pins and an asynchronous clear between clock edges could open a wrong word line in a table. ``rst_bus_n`` and ``rst_reg_n`` are asserted asynchronously and released through a two-flop ``reset_sync``. In ``test_mode`` every synchronizer passes its reset port straight through.
+``rst_core_n`` is synchronized on both edges (two flops without reset), because the core drives memory pins and an asynchronous clear between clock edges could open a wrong word line in a table. The registers at the table macros' pins are still cleared through their asynchronous clears, right after the edge at which the second stage falls, so the path from that stage through their clears to every input pin of the three table macros must meet setup and hold at both corners. Sign-off times a clear only at its release, so the flow checks that path itself (``make reset-tables``). ``rst_bus_n`` and ``rst_reg_n`` are asserted asynchronously and released through a two-flop ``reset_sync``. In ``test_mode`` every synchronizer passes its reset port straight through.
 
 Minimum reset lengths are set by what each reset must clear:
 
@@ -540,6 +540,7 @@ Test
 ----
 
 - Eight scan chains, balanced to within one flop, are stitched by placement. The ``clk_bus`` and ``clk_reg`` flops share the last chain with core flops, with a lockup latch at each change of clock. No chain ends on a synchronizer's first stage.
+- The flops' scan enable is ``scan_en`` AND ``test_mode``, one gate ahead of the enable tree, so that ``scan_en`` has no effect while ``test_mode`` is 0.
 - In ``shift`` the tester drives the three clocks in phase at 20 MHz with ``test_mode`` = 1 and ``scan_en`` = 1. There is no separate capture mode.
 
 Port budgets

@@ -59,7 +59,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 - `make check-spares-fault`, the spare-cell checks on a copy of the placed design with one cluster removed, a gate of another missing, an input of a third untied and every cluster moved 150 um east
 - `signoff run signoff/ranger.toml --early build/ranger/place.odb`, the constraints on the placed design
 - `make four-state`, an Icarus four-state simulation in which no control output may be unknown after reset
-- the scan flush (`scripts/scan_flush.sh`) on the placed netlist: every chain's order and length, and an assertion that the 31 flops whose D pins the shift constraints leave without a hold check (`u_config.access_*` and the request synchronizer's first stage) have SCE high at every shift edge, so that they take SCD
+- the scan flush (`scripts/scan_flush.sh`) on the placed netlist: every chain's order and length, an assertion that the 31 flops whose D pins the shift constraints leave without a hold check (`u_config.access_*` and the request synchronizer's first stage) have SCE high at every shift edge, so that they take SCD, and a phase in normal operation (`test_mode` = 0, `scan_en` high at one edge in five) in which every scan flop must keep SCE low and load its D input
+- `make reset-tables-fault`, the timing of the core reset into the tables (`scripts/reset_tables.tcl`) on the placed design, which must pass, and with the clear-to-output arcs left untimed, where it must fail on every pin
+- `make views-stamp-check`, a dry run in which both constraint views must follow the database stamp, and a copy of `flow/views.mk` whose rules leave the stamp out, where they must not
 - `make tm2-spacing-fault`, the TopMetal2 check on a case that breaks the rule and one that keeps it
 - `make pin-clearance-fault`, the clock pin clearance check on a case that keeps two free tracks and one that does not
 - `make pin-placement-clearance`, the clock pin clearance check on `flow/pins.txt`
@@ -69,7 +71,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 `make signoff` builds both revisions from a clean checkout and runs the whole sign-off of each with the project's own checks. Once the base is placed, the base's part and `ranger_dual`'s layout run side by side at 8 threads each, with their logs in `build/logs/`, and `ranger_dual`'s checks follow, since they compare it with the final base:
 
 - `make gds`: synthesis, floorplan (with every pin where `flow/pins.txt` has it), power grid, placement with the spare clusters, tie and port buffering, the clock trees of `flow/clock_tree.tcl` (section "Clock trees" of the specification), global route with repair and antennas, detailed route, the ECO stage (repair on extracted parasitics, reroute and antennas, in up to three rounds), the clock-pin stage (a buffer for each register clock pin over 140 ps at typical, and a diode beside each gate within 10% of an antenna limit), the trim stage (where the extraction after the clock-pin stage misses timing, single size steps on the worst setup path, a `sg13g2_buf_1` ahead of each endpoint pin with at most 5 ps of hold slack at the fast corner and at least 0.3 ns of setup slack at the slow corner, and a reroute of the touched nets; otherwise nothing), fill, extraction and the GDS stream by `scripts/stream_gds.py`. The ECO and clock-pin stages also route afresh the nets that the router's markers name, up to twice; `ECO_RESUME=N` starts the ECO stage at round N+1 from its own round-N database
-- `make check-final`, `make scan-flush`, `make four-state`, `make tm2-spacing` and `make proofs` (the formal proofs in `proofs/`, about 12 minutes)
+- `make check-final`, `make reset-tables` (every input pin of the three table macros timed from the core reset's synchronizer through the registers' clears, setup and hold at both corners), `make scan-flush`, `make four-state`, `make tm2-spacing` and `make proofs` (the formal proofs in `proofs/`, about 12 minutes)
 - `make pin-clearance`, two free tracks beside each clock pin on the final pin file; its failure fails the target after sign-off has run
 - `signoff run signoff/ranger.toml`, which reads the kit's own standard-cell Liberty at each corner (`[[corner]]`), the files the flow closes on
 - for `ranger_dual`: the patches of `eco/dual_return/` applied to a copy of `rtl/`, `tb/` and `model/`, the same stages in `build/ranger_dual/` starting from the placed base's outline, rows, tracks and macros with the pins of `flow/pins.txt`, the same own checks, the comparison of both revisions' pin files with each other and with `flow/pins.txt` (`make dual-pins`), and `signoff run signoff/ranger_dual.toml`
@@ -85,9 +87,11 @@ Other targets:
 - `make clock-report CLOCK_BUILD=build/ranger CLOCK_CORNER=slow` prints a revision's tree by level, cell and fanout with its balancing chains (`scripts/clock_tree_report.tcl`) and the clock arrivals by branch, each clock's skew and the macros against their units' registers (`scripts/clock_arrivals.tcl`); `make clock-power` sums sign-off's power of the tree's cells, and `make clock-models` compares both revisions' model insertion delays at every corner (`scripts/clock_insertion.py`).
 - `make correlate` fits the layer resistance and capacitance of `flow/layer_rc.tcl` to the extraction of the routed base (`runs/006-wire-correlation.rst`).
 - `make antenna-strict` runs a stricter copy of the kit's antenna deck (a driver counts only where a lower layer joins it) on the final GDS, outside CI; on release 1.2's GDS of each revision (run 14's `ranger` and run 17's `ranger_dual`, with `BUILD_DIR=build/ranger_dual ANTENNA_DIR=build/antenna_dual` for `ranger_dual`) it reported nothing, as on runs 9, 12 and 14.
-- `make check-floorplan-fault`, `make scan-flush-fault`, `make tm2-spacing-fault`, `make pin-compare-fault`, `make pin-clearance-fault`, `make floorplan-pins-fault`, `make check-spares-fault` and `make dual-check-floorplan-fault` show the project's own checks failing on a bad input (`make scan-flush-fault` on two: a chain one flop short, and `u_config.access_write_reg` with SCE tied low).
+- `make check-floorplan-fault`, `make scan-flush-fault`, `make tm2-spacing-fault`, `make pin-compare-fault`, `make pin-clearance-fault`, `make floorplan-pins-fault`, `make check-spares-fault` and `make dual-check-floorplan-fault` show the project's own checks failing on a bad input (`make scan-flush-fault` on three: a chain one flop short, `u_config.access_write_reg` with SCE tied low, and the scan enable gate with both inputs on `scan_en`).
 
 The functional SDC sets no limit on clock slew, so there is no clock-slew script of the project's own.
+
+`eco/release_1_2/pinclear.tcl` is the clock-pin clearance stage that moved release 1.2's `clk_reg` pin two tracks west. The current flow places every pin from `flow/pins.txt` and does not run it. It runs at commit 993671b, where it is `flow/pinclear.tcl`, the stage between trim and final.
 
 ## Layout of the repository
 
