@@ -37,7 +37,7 @@ PLACE_ARGS :=
 FUNC_SDC := sdc/ranger_func.sdc
 # The count of spare clusters in the specification, which the floorplan check
 # holds the placement to.
-SPARE_CLUSTERS := 69
+SPARE_CLUSTERS := 67
 
 export THREADS TAPS RTL_FILES BUILD_DIR CLOCK_PERIOD
 export UTILIZATION ASPECT CORE_MARGIN CORRIDOR MACRO_GAP MACRO_HALO BANK_STRIP TABLE_CHANNEL EAST_CHANNEL SIGNAL_LAYERS

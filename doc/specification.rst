@@ -456,16 +456,16 @@ Every register has a cluster within 100 um, measured in a straight line from the
      - ``ranger``
      - ``ranger_dual``
    * - clusters
-     - 69
-     - 66
+     - 67
+     - 65
    * - spare-cell area
-     - 10,641 um2 (2.1%)
-     - 10,179 um2 (1.8%)
+     - 10,333 um2 (2.0%)
+     - 10,025 um2 (1.8%)
    * - farthest register from a cluster at global placement
-     - 90.6 um
-     - 90.7 um
+     - 91.6 um
+     - 91.1 um
    * - highest region density at global placement
-     - 56.9%
+     - 56.2%
      - 59.3%
 
 The percentages are of the standard-cell area. The 100 um rule sets the count, and with the registers spread along eight bank strips as well as the spine the clusters take about 2% of the area, not the 1% of an even cover.

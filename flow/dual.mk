@@ -16,7 +16,7 @@ DUAL_STAMPS := build/flow/stamps_dual
 # that inflation, at 0.57.
 DUAL_PLACE_ARGS := -disable_pin_density_adjust
 # The revision's own spare clusters, from its own registers.
-DUAL_SPARE_CLUSTERS := 66
+DUAL_SPARE_CLUSTERS := 65
 DUAL_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(DUAL_DIR) STAMP_DIR=$(DUAL_STAMPS) \
 	PLACE_ARGS="$(DUAL_PLACE_ARGS)" \
 	RTL_FILES="$$(echo $(DUAL_SRC)/rtl/*.v)" FLOORPLAN_SCRIPT=flow/floorplan_frozen.tcl \
