@@ -108,6 +108,7 @@ if {!$buffers && ![llength $rerouted]} {
       }
     }
   }
+  puts "clockfix: rule nets routed again [take_up_nets [rule_nets]]"
   global_route -end_incremental
   detailed_route -output_drc $out/clockfix_drc.rpt -droute_end_iter 16 -verbose 1
   foreach net [$block getNets] {
@@ -254,6 +255,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  puts "antenna margin: rule nets routed again [take_up_nets [rule_nets]]"
   global_route -end_incremental
   detailed_route -output_drc $out/clockfix_drc.rpt -droute_end_iter 16 -verbose 1
   dict for {name net} $nets {

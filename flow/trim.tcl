@@ -204,6 +204,9 @@ if {[timing_met]} {
       dict set touched [$net getName] $net
     }
   }
+  foreach net [rule_nets] {
+    dict set touched [$net getName] $net
+  }
   puts "trim: nets rerouted [take_up_nets [dict values $touched]]"
   global_route -end_incremental
   detailed_route -output_drc $out/trim_drc.rpt -droute_end_iter 16 -verbose 1
