@@ -7,6 +7,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] routing_layers.tcl]
 source [file join [file dirname [info script]] markers.tcl]
+
+# The nets under a non-default rule (the clock roots' clock_trunk). The
+# router's incremental runs break their wires (DRT-0206), so each route of
+# this stage takes them up whole with the nets that it touched.
+proc rule_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # The router report is this stage's own: one left by an earlier run would
 # name nets of another database.
 file delete $out/clockfix_drc.rpt

@@ -33,19 +33,6 @@ proc marker_nets {report} {
   return [dict values $nets]
 }
 
-# The nets under a non-default rule (the clock roots' clock_trunk). The
-# router's incremental runs break their wires (DRT-0206), so a stage that
-# routes again takes them up whole with the nets that it touched.
-proc rule_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
 # Takes up the wires of the given nets. Called between
 # global_route -start_incremental and -end_incremental; a net whose pins
 # did not change is marked for new guides by connecting its first pin again.

@@ -204,8 +204,12 @@ if {[timing_met]} {
       dict set touched [$net getName] $net
     }
   }
-  foreach net [rule_nets] {
-    dict set touched [$net getName] $net
+  # The nets under the rule clock_trunk break in the router's incremental
+  # runs (DRT-0206), so they are routed again whole as well.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
   }
   puts "trim: nets rerouted [take_up_nets [dict values $touched]]"
   global_route -end_incremental
