@@ -327,7 +327,10 @@ place-netlist:
 # its own log; the revision's checks compare it with the final base, so they
 # follow, and then both revisions' views and their clock trees' targets. A
 # failure of either does not stop the other, but fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the recorded figures.
 SIGNOFF_LOGS := build/logs
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) place
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -336,7 +339,7 @@ signoff:
 	$(MAKE) dual-gds > $(SIGNOFF_LOGS)/dual-gds.log 2>&1 & dual=$$!; \
 	wait $$base || { status=1; tail -n 30 $(SIGNOFF_LOGS)/signoff-base.log; }; \
 	wait $$dual || { status=1; tail -n 30 $(SIGNOFF_LOGS)/dual-gds.log; }; \
-	grep -h 'SIGNOFF' $(SIGNOFF_LOGS)/signoff-base.log | tail -n 1; \
+	{ grep -h 'SIGNOFF' $(SIGNOFF_LOGS)/signoff-base.log || echo "no sign-off verdict in $(SIGNOFF_LOGS)/signoff-base.log"; } | tail -n 1; \
 	$(MAKE) dual-signoff || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) clock-check || status=1; \
@@ -354,7 +357,7 @@ signoff-base:
 	$(MAKE) proofs
 	status=0; \
 	$(MAKE) pin-clearance || status=1; \
-	signoff run signoff/ranger.toml -j $(THREADS) --out build/signoff/ranger || status=1; \
+	signoff run signoff/ranger.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/ranger || status=1; \
 	exit $$status
 
 # Formal proofs of the review's findings on the frozen RTL: the write

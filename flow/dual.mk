@@ -104,7 +104,7 @@ dual-signoff:
 	$(MAKE) dual-pins
 	status=0; \
 	$(MAKE) pin-clearance VIEW_BUILD=$(DUAL_DIR) VIEW_NAME=ranger_dual || status=1; \
-	signoff run signoff/ranger_dual.toml -j $(THREADS) --out build/signoff/ranger_dual || status=1; \
+	signoff run signoff/ranger_dual.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/ranger_dual || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

@@ -46,7 +46,12 @@ sta::set_preset_clr_arcs_enabled $arcs
 puts "reset_tables: clear and preset arcs [expr {[sta::preset_clr_arcs_enabled] ? {timed} : {not timed}}]"
 
 # SYNCHRONIZER AND MACROS
-set stages [get_cells -quiet u_core_reset*second_stage*]
+set stages {}
+foreach register [all_registers -cells] {
+  if {[string match u_core_reset*second_stage* [get_full_name $register]]} {
+    lappend stages $register
+  }
+}
 set tables {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {^u_(pileup|search)\.u_\w+\.sram\.u_macro$} [$inst getName]]} {
@@ -55,7 +60,7 @@ foreach inst [$block getInsts] {
 }
 set failures {}
 if {[llength $stages] != 1} {
-  lappend failures "[llength $stages] cells match the core reset's second stage, not 1"
+  lappend failures "[llength $stages] registers match the core reset's second stage, not 1"
 }
 if {[llength $tables] != 3} {
   lappend failures "[llength $tables] table macros found, not 3"
