@@ -228,7 +228,17 @@ Each row is one run of the flow. Slack is setup slack of ``clk_core`` at the slo
      - 0 router markers after detailed routing (both)
      - 1,712.3 x 1,141.6
      - ``021-clock-structure.rst``
+   * - 22
+     - both revisions, ``make signoff`` in a fresh clone, flow of commits 9895d89 to f957705 (``runs/022-scan-reset-views.rst``), 8 threads
+     - both revisions: GDS, every own check and SIGNOFF PASS (``ranger`` with ``--release`` once its figures were recorded)
+     - +0.043 / +0.068
+     - 0 / 0
+     - +0.027 / +0.053 (fast, ``func``)
+     - 0
+     - 0 (kit deck, both)
+     - 1,712.3 x 1,141.6
+     - ``022-scan-reset-views.rst``
 
-``place.png`` is the placement of run 3, drawn by ``scripts/layout_picture.py`` from ``build/ranger/place.def``, ``layout.png`` the routed layout of run 14, drawn from ``build/ranger/final.def``, ``layout_dual.png`` that of run 17, from ``build/ranger_dual/final.def`` (drawn in run 18), and ``layout_run21.png`` the routed base of run 21, from its ``build/ranger/final.def``. Drawn again from run 14's DEF files, both of run 14's pictures came out byte for byte as those of runs 9 and 12: the moved pin and its rerouted net are below a pixel's 1.9 um.
+``place.png`` is the placement of run 3, drawn by ``scripts/layout_picture.py`` from ``build/ranger/place.def``, ``layout.png`` the routed layout of run 14, drawn from ``build/ranger/final.def``, ``layout_dual.png`` that of run 17, from ``build/ranger_dual/final.def`` (drawn in run 18), ``layout_run21.png`` the routed base of run 21, from its ``build/ranger/final.def``, and ``layout_run22.png`` and ``layout_run22_dual.png`` the routed base and ``ranger_dual`` of run 22, from their ``final.def``. Drawn again from run 14's DEF files, both of run 14's pictures came out byte for byte as those of runs 9 and 12: the moved pin and its rerouted net are below a pixel's 1.9 um.
 
 Run 3 is ``.ci/run`` on a fresh clone with an empty home folder, which took 11 minutes. It changed only the weight-write logic of ``config_registers`` (equal by proof), yet synthesis gave 32,552 cells against 32,351 and the placement moved: utilization 49.8%, densest region 55.6%, and ``clk_core`` +0.066 ns against -0.419 ns in run 2. The worst path is the same control path from ``u_pixel_control.older_lane`` into lane 1. The 0.5 ns swing is taken as the spread of the trial repair's sizing on that path, not as a gain, so it decides nothing by itself.
