@@ -162,7 +162,7 @@ What the views leave out
 
 - The abstract carries no antenna values. Every signal pin connects to one buffer or delay cell of the block (two buffers for ``clk_core``), and three inputs of ``ranger_dual`` also to a diode, so the chip's antenna check must take the areas from the table below.
 - The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, the pins included, so the chip routes nothing across the block. A chip grid that joins the TopMetal2 straps along their length (section Supplies) overlaps that obstruction and must be checked against the GDS.
-- The timing models cover the ``func`` mode only. ``test_mode`` and ``scan_en`` are held at 0 and have no arcs. ``scan_in`` and ``scan_out`` are timed against ``clk_core`` at the functional period, and no model is written for ``shift``.
+- The timing models cover the ``func`` mode only. ``test_mode`` is held at 0, which also gates ``scan_en`` off, and neither has an arc. ``scan_in`` and ``scan_out`` are timed against ``clk_core`` at the functional period, and no model is written for ``shift``.
 - Each reset pin has a setup arc (recovery) to its own clock and no hold arc, because the SDC checks no hold on the asynchronous reset paths.
 - Setup and hold are single values, with no dependence on the slew at the pin or at the clock. They assume a sharp edge at the pin, since the model constraints drive no port.
 - The models hold no timing derate. The model writer sets aside the SDC's 5% early and late derates, so a margin in the model is smaller than the block's own derated figure. In the run 5 models ``ev0_valid`` had a setup of 0.571 ns at the slow corner, against 0.801 ns on the same path with the derates.

@@ -84,7 +84,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 - for `ranger_dual`: the patches of `eco/dual_return/` applied to a copy of `rtl/`, `tb/` and `model/`, the same stages in `build/ranger_dual/` starting from the placed base's outline, rows, tracks and macros with the pins of `flow/pins.txt`, the same own checks, the comparison of both revisions' pin files with each other and with `flow/pins.txt` (`make dual-pins`), and `signoff run signoff/ranger_dual.toml`
 - `make views` for both revisions, and `make clock-check`, which holds both revisions' trees and timing models to the clock targets of the specification (section "Clock trees")
 
-Each stage saves its database in its build folder and reruns only when the content of its inputs changes. The thread count is part of that content and is 8 for every recorded run.
+`make signoff SIGNOFF_FLAGS=--record` passes `--record` to both sign-off runs, which renews `runs/signoff.csv` after a change that moves the recorded figures. Each stage saves its database in its build folder and reruns only when the content of its inputs changes. The thread count is part of that content and is 8 for every recorded run.
 
 Other targets:
 
