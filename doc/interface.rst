@@ -235,7 +235,7 @@ A beat moves when ``res_valid`` and ``res_ready`` are both high. ``res_valid`` a
 Register port
 -------------
 
-A transfer is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all four until it sees ``reg_ack`` high. It then lowers ``reg_req``. The block lowers ``reg_ack`` when it is ready for the next transfer, and the host raises ``reg_req`` again only after it has seen ``reg_ack`` low. After a read, ``reg_rdata`` holds the value while ``reg_ack`` is high. After a write it reads 0. A transfer takes about ten ``clk_reg`` cycles, since the request and the acknowledge each pass a two-flop synchronizer. While the core is out of reset, and has been for 3 ``clk_reg`` cycles when ``reg_req`` rises, ``reg_ack`` rises after at most the fifth rising edge of ``clk_reg`` that follows the rise of ``reg_req``, and falls after at most the fourth that follows its fall.
+A transfer is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all four until it sees ``reg_ack`` high. It then lowers ``reg_req``. The block lowers ``reg_ack`` when it is ready for the next transfer, and the host raises ``reg_req`` again only after it has seen ``reg_ack`` low. After a read, ``reg_rdata`` holds the value while ``reg_ack`` is high. After a write it reads 0. A transfer takes about ten ``clk_reg`` cycles, since the request and the acknowledge each pass a two-flop synchronizer. While the core is out of reset, and has been for 3 ``clk_reg`` cycles when ``reg_req`` rises, ``reg_ack`` rises after at most the fifth rising edge of ``clk_reg`` that follows the rise of ``reg_req`` (or, if later, the seventh that follows the rise of ``rst_reg_n``, one more when that rise meets the reset synchronizer's recovery window), and falls after at most the fourth that follows its fall.
 
 Registers are 16 bits wide. Bits that the table does not name read 0, and writes to them are ignored. Addresses that the map does not name read 0 and ignore writes.
 
